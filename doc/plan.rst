@@ -1,0 +1,211 @@
+altamura-ep tile plan
+=====================
+
+The tile evaluates a levelized user netlist as a fixed schedule of LUT4 steps. Four evaluation
+clusters each run one step per eval clock, 16 LUT4s a step, so the tile does 64 LUT4 evaluations
+a clock (51 G/s at 1.25 ns). The exchange moves result bits between the clusters and to and from
+the neighbouring tiles. Everything runs in lockstep on one step count, so the compiler knows every
+latency exactly. The ports, registers and the behaviour seen at them are in doc/interface.rst.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - contents
+   * - ``ep_tile``
+     - top
+     - AHB-Lite slave and its crossing, register file and load engine, emulated-cycle controller,
+       exchange port registers, the trace ring's two stages, reset synchronizers
+   * - ``ep_cluster``
+     - ``u_cluster0`` .. ``u_cluster3``
+     - schedule (six 256x128), net store (five 128x64 register files), evaluation core, change
+       tracker, level sequencer (64x256 and 64x28), load staging
+   * - ``ep_exchange``
+     - ``u_exchange``
+     - exchange schedule (seven 256x128), 128 x 128:1 crossbar
+
+The partitions are hardened once and placed as macros. They see only ``eval_clk``, the reset that
+the top has already synchronized, and the scan ports. Every other partition port is registered
+inside the partition, so every top-level path between partitions is flop to flop across a
+channel. ASAP7 scan flops have no asynchronous reset, so all reset logic below the synchronizers
+is synchronous. Each clock gate sits behind ``ep_clock_gate`` (ICG cell, test enable from
+``scan_en``), which ORs the synchronized reset into the enable, and each SRAM behind a wrapper.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+``ep_cluster``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``eval_clk``, ``eval_rst_n``
+     - in
+     - 1
+     - clock and synchronized reset (active low, used synchronously)
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - scan
+   * - ``ctl_issue``
+     - in
+     - 1
+     - a step is issued
+   * - ``ctl_step``
+     - in
+     - 8
+     - its number
+   * - ``ctl_first``
+     - in
+     - 1
+     - it is step 0 of a cycle
+   * - ``ctl_full``
+     - in
+     - 1
+     - the cycle is a full-evaluation cycle
+   * - ``ctl_restart``
+     - in
+     - 1
+     - return the level sequencer to level 0 (one clock, at least 3 clocks before step 0 after
+       a halt or an early end)
+   * - ``ld_req``
+     - in
+     - 1
+     - a load access for this partition (one clock)
+   * - ``ld_write``
+     - in
+     - 1
+     - write when 1
+   * - ``ld_addr``
+     - in
+     - 14
+     - word offset in the partition's region (``ahb_haddr[15:2]``)
+   * - ``ld_wdata``
+     - in
+     - 32
+     - write data
+   * - ``sts_rvalid``
+     - out
+     - 1
+     - the load access has finished (one clock, a fixed 4 clocks after ``ld_req``)
+   * - ``sts_rdata``
+     - out
+     - 32
+     - read data, valid with ``sts_rvalid``
+   * - ``sts_work``
+     - out
+     - 1
+     - the cluster has work left in this cycle
+   * - ``sts_eval``
+     - out
+     - 1
+     - a step that the cluster did not gate is in write-back
+   * - ``sts_busy``
+     - out
+     - 1
+     - a step is in the pipeline (used for ``HALTED``)
+   * - ``res_out``
+     - out
+     - 16
+     - transmit register: results of the step in write-back
+   * - ``rcv_in``
+     - in
+     - 16
+     - received bits, registered inside (receive register)
+
+``ep_exchange``: ``eval_clk``, ``eval_rst_n``, scan (4 chains), ``ctl_issue``, ``ctl_step``,
+``ld_req``, ``ld_write``, ``ld_addr``, ``ld_wdata``, ``sts_rvalid``, ``sts_rdata`` as above,
+``sts_busy``, and ``res_in`` (64, cluster ``c`` on bits ``16c+15`` to ``16c``), ``port_in`` (64),
+``rcv_out`` (64, cluster ``c`` on bits ``16c+15`` to ``16c``) and ``port_out`` (64).
+
+A load access answers with ``sts_rvalid`` exactly 4 clocks after ``ld_req`` for reads and writes
+alike, and the top accepts nothing else on the load bus meanwhile.
+
+Step pipeline of a cluster
+--------------------------
+
+The ``ctl_`` input register is the first stage. A step moves one stage a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - SEQ
+     - ``ctl_step`` addresses the six schedule macros. The level sequencer marks the step's level
+       and whether it is the level's first step.
+   * - SCH
+     - The 741 used schedule bits leave the macros and are registered.
+   * - RD
+     - ``op0`` .. ``op3`` address net-store copies 0 to 3, and ``dst[7:1]`` addresses copy 4 (the
+       old value). Forwarding is decoded: each 32-bit half of the five words is marked to come
+       from the macro, from step s-1 or from step s-2. Select fields are recoded for the
+       forwarding pick.
+   * - EV
+     - Operand select (128:1 for each of the 64 LUT inputs), LUT4, level gate, result register.
+   * - WB
+     - The half-word is written into all five copies through the bit mask, the change bit is
+       written, and the results leave in the transmit register.
+
+A write at the end of WB is not visible to a read issued in the same clock, so steps s+1 and s+2
+take the half-word that step s writes by forwarding. The loop from the result register through
+the 16:1 forwarding pick, the 3:1 source pick and the LUT4 back to the result register must close
+in one clock. All selects in it are decoded a stage early and registered, so only data runs in it.
+Pipelining the loop would halve throughput, because consecutive levels depend on each other.
+
+The level gate of a level is decided in EV of its first step, from the change tracker and the
+change of the step then in WB (its registered results and received bits against its old value),
+and chooses LUT outputs or old values at the result register. Later steps of the level use the
+registered gate. RD enables the operand reads of a level's first step conservatively, when the
+mask meets the tracker, the destination of the step in WB or the destination of the step in EV.
+
+Level sequencer
+~~~~~~~~~~~~~~~
+
+The sequencer holds the current level's word and reads the next level's mask and word while the
+current level runs, one level per clock at most, so levels of one step follow each other without
+a gap. Entering the final level it reads level 0, so the next cycle follows with no gap. After
+``ctl_restart`` it reads level 0 again.
+
+In clocks when neither macro is needed for the next level, the sequencer scans the levels still
+to come for work left, one level a clock. It restarts the scan from the level after the one in EV
+whenever a change bit is set, and while a scan runs the cluster reports work. A set change bit
+of half-word ``h`` counts for level ``l`` when ``h`` is below the destination of the latest
+write-back in this cycle (already written) or at or above ``first_dst`` of ``l`` (a feedback
+input). Other set bits date from the last cycle and will be rewritten before the level starts.
+
+Exchange
+--------
+
+Sources are the 64 cluster result bits and the 64 inbound port bits. Each of the 128
+destinations has a 7-bit select, so the schedule word is 896 bits in seven 256x128 macros, read
+with the step number delayed to meet the results of that step. The crossbar is 128 mux trees of
+128:1 and one register stage.
+
+Latency from a result register to another cluster's net-store write, in eval clocks: cluster
+transmit register (1), exchange input register (2), crossbar register (3), cluster receive
+register (4), net-store write (5). The requirement allows 6, so one stage is spare for a channel
+repeater flop if the floorplan needs it.
+
+Top
+---
+
+The AHB-Lite slave runs on ``fabric_clk``. Each transfer crosses to the eval domain by a
+four-phase request and acknowledge handshake: address, data and direction are held in fabric
+registers while the request is high, and the eval side takes them once it sees the synchronized
+request. The eval side holds the read data and the response while its acknowledge is high. The
+eval side accepts a new request only after it has seen the request low, so a transfer is never
+carried out twice, and it comes out of reset in that state. The fabric side sees the eval reset
+through a synchronizer that asserts at once.
+
+The controller issues steps and broadcasts ``ctl_*`` to every partition with equal register depth,
+counts cycles, evaluations and clocks, and drives ``cyc_*``. The exchange port registers sit at the
+east edge. The trace ring passes ``ring_in`` through two flop stages to ``ring_out``.

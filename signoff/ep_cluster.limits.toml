@@ -1,0 +1,29 @@
+# Evaluation cluster partition: limits from the tile hand-off sheet
+kind = "block"
+kit = "asap7"
+cells = 41000                      # twice the planned 20,500, a ceiling
+
+[limits]
+ir_drop_pct = 1.0                  # the partition's share of the tile's 3%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]                   # stated macro powers for IR analysis
+fakeram_256x128 = 4.0
+fakeregfile_128x64 = 2.5
+fakeram7_64x256 = 3.0
+fakeram7_64x28 = 0.8
+
+[[timing.clock]]
+name = ["eval_clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
