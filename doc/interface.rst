@@ -285,8 +285,13 @@ Control registers
      - RO
      - 0
      - [31:0] eval clocks in which a step was issued, wrapping
+   * - 0x1C
+     - ``ENDGUARD``
+     - RW
+     - 0
+     - [7:0] first step number ``k`` at which ``cyc_end_req`` is taken (see Early end)
 
-Other offsets in region 0 are unmapped. ``HALTED`` is 1 when ``ENABLE`` is 0, no cycle is in
+Offsets above 0x1C in region 0 are unmapped. ``HALTED`` is 1 when ``ENABLE`` is 0, no cycle is in
 progress and the last issued step has finished its write-back and exchange flight.
 Throughput over a window is ``EVALS`` / ``CLOCKS``, 64 when every step of every cluster is active.
 
@@ -428,7 +433,7 @@ tile is halted, then sets ``ENABLE``. While ``ENABLE`` is 1 and ``cyc_run`` is 1
 an emulated cycle and issues steps 0 to ``STEPS``, one a clock. Each cluster runs each step
 through its pipeline, and every step writes its destination half-word. After a cycle ends at
 step ``STEPS``, the next cycle follows with no gap while ``cyc_run`` is still 1. ``cyc_active``
-is 1 from the first clock of a cycle until its last step is issued.
+is described below.
 
 Timing, in eval clocks. Step ``s`` is issued in clock 0, and "end of clock n" is the rising
 edge that ends clock n.
@@ -456,8 +461,12 @@ routes the results of step ``s`` to the received bits of step ``s+4``. Steps 0 t
 have no received bits of their own cycle, so the compiler clears ``rcv_en`` in them; a step with
 ``rcv_en`` = 0 keeps the stored received half and compares only its results.
 
-Start after a halt or an early end. The first step is issued 3 clocks after ``cyc_run`` is
-sampled high with ``ENABLE`` = 1, to let the level sequencers read level 0.
+Start after a halt or an early end. If ``cyc_run`` is sampled high with ``ENABLE`` = 1 at edge
+E, and no step has been issued in the four clocks before, step 0 is issued in the fourth clock
+after E, so ``cyc_step`` shows 0 from edge E+5. The lead-in lets the level sequencers read level 0.
+``cyc_active`` is 1 in exactly the clocks in which a step is issued, so it stays 1 across
+back-to-back cycles and is 0 during a lead-in. After an early end whose last step was issued in
+clock t, the next step 0 comes no earlier than clock t+8.
 
 Level gating. A level runs when ``always`` is set, when the cycle is a full-evaluation cycle, or
 when its dependency mask meets a half-word that changed at its last write. A half-word's change
@@ -468,8 +477,10 @@ Full-evaluation cycle. After an eval reset and after any memory write, the next 
 runs every level, clears every change tracker at its start, holds ``cyc_idle`` at 0 and ignores
 ``cyc_end_req``. ``STATUS.FULL`` is 1 until that cycle starts.
 
-Early end. ``cyc_idle`` is 1 while a cycle is in progress, it is not a full-evaluation cycle, no
-cluster has work left and the hold-off count is zero. A cluster has work left while a step that it
+Early end. ``cyc_idle`` is 1 while a cycle is in progress, it is not a full-evaluation cycle,
+the step being issued is step 4 or later, no cluster has work left and the hold-off count is
+zero. The clusters' work of a new cycle is known from its step 4 on, so ``cyc_idle`` is 0 in the
+clocks that issue steps 0 to 3. A cluster has work left while a step that it
 did not gate is in its pipeline or in exchange flight, while it has not finished scanning the
 levels still to come, and while one of them has ``always`` set or a mask that meets a counted
 change bit. A change bit of half-word ``h`` counts for level ``l`` when ``h`` is below the
@@ -482,7 +493,10 @@ the 6 clocks from a landing write-back to ``cyc_idle`` falling in that tile.
 The chip combines the idle outputs of every tile and returns ``cyc_end_req`` to all tiles in the
 same clock. If ``cyc_end_req`` is sampled high at the edge at which ``cyc_step`` changes to ``k``,
 step ``k + 1`` is the last step of the cycle. A request outside a cycle, in a full-evaluation
-cycle, or that would end the cycle after step ``STEPS`` changes nothing. After an early end the
+cycle, with ``k`` below ``ENDGUARD``, or that would end the cycle after step ``STEPS`` changes
+nothing. The chip's round trip from ``cyc_idle`` to ``cyc_end_req`` can carry an idle seen in the
+last steps of one cycle into the first steps of the next, so the host sets ``ENDGUARD`` to that
+round trip in clocks. A request then always belongs to the cycle in which it is taken. After an early end the
 next cycle starts as after a halt.
 
 Halting. Clearing ``ENABLE`` lets the cycle in progress finish, and no new cycle starts. A cycle

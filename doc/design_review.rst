@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was worked through by reviewers who had no part in it, given only the requirements and
+the plan. Each finding below comes with the case that fails, and the plan carries its fix. A
+second set of cases came from a later reading of the plan and the requirements (entries S1 to
+S4). The last column names the bench run (``+test=NAME`` of ``tb/ep_tile_tb.sv``) or the flow
+run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Level L+1 reads only half-word h, written by step s, the last step of level L. A gate
+       decided when step s+1 is in RD needs s's LUT result, a compare and a 256-bit OR in one
+       clock, and received bits of h are still in the exchange then. A gate from registered
+       state alone closes on a stale bit.
+     - serious
+     - The exact gate is decided in EV of the level's first step, from the tracker and the
+       change of the step then in WB, and selects LUT outputs or old values at the result
+       register. RD enables operand reads conservatively.
+     - ``gating``: the input changed through results, through received bits alone, and not at
+       all
+   * - R2
+     - Received bits land four steps after they leave, so steps 0 to 3 of a cycle have no source
+       in their own cycle and would write whatever the exchange last held.
+     - serious
+     - Every emulated cycle is complete in itself. The schedule bit ``rcv_en`` turns off the
+       received-half write and its compare, and the compiler clears it in steps 0 to 3.
+     - ``first_cycle`` and ``endreq`` check the received halves of steps 0 to 3 after a load and
+       after an early end
+   * - R3
+     - Tiles that end early on their neighbours' idle see it two steps late and start the next
+       cycle out of step.
+     - serious
+     - The tile only reports ``cyc_idle``. The chip returns ``cyc_end_req`` to every tile in the
+       same clock, and the last step is the step after the one that ``cyc_step`` shows at the
+       sampling edge.
+     - ``endreq`` (requests at several offsets, the last step checked), ``quiet`` (idle
+       without a request does not end the cycle)
+   * - R4
+     - Moving the 512 ring exit pins a third of the width east in revision B makes every net
+       cross one vertical line. M5 and M7 run vertically, so only M4 and M6 can carry the move,
+       and the first outline left about 10 um of south strip where 14 um is needed.
+     - serious
+     - A south strip of at least 20 um across the middle and east thirds, with M4 and M6 east of
+       the stage 2 flops kept free of other top routes, in an outline of about 375 x 465 um.
+     - floorplan check in CI, revision B ECO route
+   * - R5
+     - A half-word that changed in the last cycle keeps its change bit until it is rewritten, so a
+       quiet cycle cannot end before the step that rewrites it.
+     - moderate
+     - The scan counts a set bit of h for level l only when h is below the latest destination
+       written in this cycle or at or above the level's ``first_dst``.
+     - ``quiet``: quiet cycles after an active one end early
+   * - R6
+     - The kit's 256x128 model ORs each write into an array that starts unknown, so a loaded
+       schedule reads X in every zero bit and a reload ORs into the old one.
+     - moderate
+     - The project has its own models of all four macro types, with plain overwrite.
+     - ``load`` (load, reload, read-back), four-state run after reset
+   * - R7
+     - A synchronous reset asserted while running misses registers behind a closed clock gate,
+       which keep steps in flight and write them over the next load.
+     - moderate
+     - ``ep_clock_gate`` opens the gate while the synchronized reset is asserted, and the minimum
+       reset length covers the gate and the reset's register depth.
+     - ``reset_eval`` (reset in mid-cycle, then a load and a cycle)
+   * - S1
+     - After a load with all change bits set, each producer overwrites its bit before its
+       reader's gate is decided, so a level whose inputs equal the loaded values is gated and
+       keeps a wrong loaded result (b = NOT(a) stays 0).
+     - serious
+     - The first cycle after a load or an eval reset is a full-evaluation cycle: every level
+       runs, the trackers are cleared at its start, ``cyc_idle`` stays 0 and ``cyc_end_req`` is
+       ignored.
+     - ``first_cycle``
+   * - S2
+     - A result from tile A lands in tile B and triggers a level late in B's schedule, but A
+       reports idle at the landing and B reports its work a few clocks later, so the chip can
+       end the cycle before B's level runs and the change is lost.
+     - serious
+     - The hold-off count keeps ``cyc_idle`` low for ``HOLDOFF`` clocks after every ungated
+       write-back, and the compiler sets ``HOLDOFF`` to cover the landing in the farthest tile
+       plus the 6 clocks that tile needs to lower its idle. A set change bit restarts the scan,
+       and the cluster reports work until the scan has finished.
+     - ``holdoff``
+   * - S3
+     - With port delays counted from the clock source, 500 ps of insertion delay at the
+       ``xout`` registers leaves 22 ps for clock-to-output in revision B.
+     - none
+     - The port budgets count from the mean clock arrival at the port registers, so the insertion
+       delay does not use up output time. Revision B leaves 522 ps for the register-to-pin path
+       at the slow corner, which the revision A layout is also timed against.
+     - port timing of the revision A layout at the revision B budgets (pending)
+   * - S4
+     - A level with the ``always`` flag and an empty mask is not counted as work, so an early
+       end skips it.
+     - serious
+     - A remaining level with ``always`` set counts as work left.
+     - ``always``
+   * - S5
+     - Found while writing the controller. The chip's round trip from ``cyc_idle`` to
+       ``cyc_end_req`` can carry an idle raised in the last steps of cycle n into cycle n+1, whose
+       levels then never run. At the start of a cycle the clusters' work is also not yet known,
+       so ``cyc_idle`` could show the old cycle's state for three clocks.
+     - serious
+     - ``cyc_idle`` is 0 while steps 0 to 3 are issued, and requests taken below ``ENDGUARD``
+       (set by the host to the round trip) are ignored.
+     - ``endreq`` (a request below ``ENDGUARD``), ``quiet``

@@ -1,0 +1,891 @@
+#!/usr/bin/env python3
+"""Writes the tile test programs and their expected results to tests/cases/<program>/."""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import ep_model as m  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+HOLDOFF = 14
+CONSTANTS = list(range(16))
+
+FLAG_END_REQUESTS = 1
+FLAG_IDLE_END = 2
+
+
+def truth(function):
+    return sum(function(i & 1, (i >> 1) & 1, (i >> 2) & 1, (i >> 3) & 1) << i for i in range(16))
+
+
+BUF = truth(lambda a, b, c, d: a)
+NOT = truth(lambda a, b, c, d: 1 - a)
+XOR = truth(lambda a, b, c, d: a ^ b)
+AND = truth(lambda a, b, c, d: a & b)
+
+
+def lane(table, *refs):
+    return (table, list(refs) + [None] * (4 - len(refs)))
+
+
+def counter_lane(i, half):
+    """Bit i of a binary counter kept in bits 3:0 of a half-word."""
+    refs = [(half, b) for b in range(i + 1)]
+    return lane(truth(lambda *x: x[i] ^ int(all(x[:i]))), *refs)
+
+
+# Schedule word encoding
+
+def encode_step(lanes, dst, rcv_en):
+    if len(lanes) > m.LANES:
+        raise ValueError("more than 16 lanes")
+    pairs = [[], []]
+    used = [[], []]
+    for _, refs in lanes:
+        for j, ref in enumerate(refs):
+            if ref is None:
+                continue
+            word = ref[0] >> 1
+            if word not in pairs[j >> 1]:
+                pairs[j >> 1].append(word)
+            used[j >> 1].append(ref)
+    for p in range(2):
+        if len(pairs[p]) > 2:
+            raise ValueError("pair %s reads more than two words" % "AB"[p])
+    if not used[0] and not used[1]:
+        raise ValueError("step reads nothing")
+
+    # An unused pair reads the words of the other pair, so the mask stays the same
+    for p in range(2):
+        if not used[p]:
+            pairs[p] = list(pairs[1 - p])
+            used[p] = list(used[1 - p])
+    ops = [pairs[0][0], pairs[0][-1], pairs[1][0], pairs[1][-1]]
+
+    def select(ref, p):
+        word_bit = (ref[0] & 1) * 32 + ref[1]
+        return word_bit if ops[2 * p] == ref[0] >> 1 else 64 + word_bit
+
+    word = 0
+    for j in range(4):
+        word |= ops[j] << (7 * j)
+    word |= dst << 28
+    padded = list(lanes) + [(0, [None] * 4)] * (m.LANES - len(lanes))
+    for i, (table, refs) in enumerate(padded):
+        for j in range(4):
+            p = j >> 1
+            ref = refs[j]
+            if ref is None:
+                own = [r for r in refs[2 * p:2 * p + 2] if r is not None]
+                ref = own[0] if own else used[p][0]
+            word |= select(ref, p) << (36 + 7 * (4 * i + j))
+        word |= table << (484 + 16 * i)
+    word |= rcv_en << 740
+    return word
+
+
+def split(word, parts, width=128):
+    return [(word >> (width * k)) & ((1 << width) - 1) for k in range(parts)]
+
+
+def chunks(word, count):
+    return [(word >> (32 * q)) & m.MASK32 for q in range(count)]
+
+
+# Program description
+
+class Program:
+    def __init__(self, name, seed, steps, cycles, flags=0):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.steps = steps
+        self.cycles = cycles
+        self.flags = flags
+        self.dst = [None] * m.CLUSTERS
+        self.lanes = [dict() for _ in range(m.CLUSTERS)]
+        self.rcv = [set() for _ in range(m.CLUSTERS)]
+        self.starts = [None] * m.CLUSTERS
+        self.always = [set() for _ in range(m.CLUSTERS)]
+        self.empty_mask = [set() for _ in range(m.CLUSTERS)]
+        self.net = [[0] * m.HALVES for _ in range(m.CLUSTERS)]
+        self.fields = [[0] * 128 for _ in range(steps + 1)]
+        self.routed = set()
+        self.xin = [[0] * (steps + 1) for _ in range(cycles)]
+        self.end = [None] * cycles
+        self.dead_fields = False
+
+    def allocate(self, cluster, halves=None):
+        if halves is None:
+            pool = range(len(CONSTANTS), m.HALVES)
+            halves = sorted(self.rng.sample(pool, self.steps + 1))
+        self.dst[cluster] = list(halves)
+        return self.dst[cluster]
+
+    def randomize_net(self, cluster):
+        self.net[cluster] = [self.rng.getrandbits(32) for _ in range(m.HALVES)]
+
+    def put(self, cluster, step, lanes, rcv=False):
+        if step in self.lanes[cluster]:
+            raise ValueError("cluster %d step %d defined twice" % (cluster, step))
+        self.lanes[cluster][step] = lanes
+        if rcv:
+            self.rcv[cluster].add(step)
+
+    def levels(self, cluster, starts):
+        self.starts[cluster] = list(starts)
+
+    def result(self, cluster, step, bit):
+        return (self.dst[cluster][step], bit)
+
+    def received(self, cluster, step, bit):
+        return (self.dst[cluster][step], 16 + bit)
+
+    @staticmethod
+    def source(src):
+        kind, *where = src
+        if kind == "res":
+            return 16 * where[0] + where[1]
+        return 64 + where[0]
+
+    def receive(self, cluster, step, bit, src):
+        if not 4 <= step <= self.steps or step not in self.rcv[cluster]:
+            raise ValueError("cluster %d step %d receives nothing" % (cluster, step))
+        self._route(step - 4, 16 * cluster + bit, src)
+
+    def send(self, word, port, src):
+        self._route(word, 64 + port, src)
+
+    def _route(self, word, field, src):
+        if (word, field) in self.routed:
+            raise ValueError("exchange word %d field %d routed twice" % (word, field))
+        self.routed.add((word, field))
+        self.fields[word][field] = self.source(src)
+
+    def level_spans(self, cluster):
+        starts = self.starts[cluster]
+        ends = [s - 1 for s in starts[1:]] + [self.steps]
+        return list(zip(starts, ends))
+
+    def build(self):
+        """Load image as (address, data) pairs in write order."""
+        load = [(m.REG_STEPS, self.steps), (m.REG_HOLDOFF, HOLDOFF)]
+        for c in range(m.CLUSTERS):
+            words = []
+            for s in range(self.steps + 1):
+                if s not in self.lanes[c]:
+                    raise ValueError("cluster %d step %d undefined" % (c, s))
+                word = encode_step(self.lanes[c][s], self.dst[c][s], int(s in self.rcv[c]))
+                words.append(word)
+                for macro, part in enumerate(split(word, m.SCHEDULE_MACROS)):
+                    for q, data in enumerate(chunks(part, 4)):
+                        load.append((m.schedule_address(c, macro, s, q), data))
+            spans = self.level_spans(c)
+            level_words = []
+            for index, (first, last) in enumerate(spans):
+                mask = 0
+                if first not in self.empty_mask[c]:
+                    for s in range(first, last + 1):
+                        for h in m.Step(words[s]).halves_read:
+                            mask |= 1 << h
+                for q, data in enumerate(chunks(mask, 8)):
+                    load.append((m.mask_address(c, index, q), data))
+                level_words.append(first | last << 8 | self.dst[c][first] << 16
+                                   | int(index == len(spans) - 1) << 24
+                                   | int(first in self.always[c]) << 25)
+            for index, word in enumerate(level_words):
+                load.append((m.level_address(c, index), word))
+            for h in range(m.HALVES):
+                load.append((m.net_address(c, h >> 1, h & 1), self.net[c][h]))
+        for k in range(self.steps + 1):
+            word = 0
+            for d in range(128):
+                word |= self.fields[k][d] << (7 * d)
+            for macro, part in enumerate(split(word, m.EXCHANGE_MACROS)):
+                for q, data in enumerate(chunks(part, 4)):
+                    load.append((m.exchange_address(macro, k, q), data))
+        return load
+
+
+# Random logic
+
+def pick_pair(rng, allowed):
+    words = {rng.choice(allowed) >> 1, rng.choice(allowed) >> 1}
+    return [h for h in allowed if h >> 1 in words]
+
+
+def random_lanes(rng, allowed_a, allowed_b, count=m.LANES):
+    lanes = []
+    for _ in range(count):
+        refs = [(rng.choice(allowed_a), rng.randrange(32)) for _ in range(2)]
+        refs += [(rng.choice(allowed_b), rng.randrange(32)) for _ in range(2)]
+        lanes.append((rng.getrandbits(16), refs))
+    return lanes
+
+
+def random_step(rng, allowed):
+    return random_lanes(rng, pick_pair(rng, allowed), pick_pair(rng, allowed))
+
+
+def random_starts(rng, steps, singles=(), longest=4):
+    """Level starts with every step of singles in a level of its own."""
+    singles = set(singles)
+    starts = [0]
+    s = 1
+    while s <= steps:
+        starts.append(s)
+        if s in singles:
+            s += 1
+            continue
+        size = rng.randint(1, longest)
+        for t in range(s + 1, s + size):
+            if t > steps:
+                break
+            if t in singles:
+                size = t - s
+                break
+        s += size
+    return starts
+
+
+def background(prog, cluster, exclude=(), p_rcv=0.0):
+    """Feed-forward random logic in every step not yet defined.
+
+    A step reads only constants and destinations of earlier levels, so after the
+    full-evaluation cycle it runs only when something upstream changed.
+    """
+    rng = prog.rng
+    exclude = set(exclude)
+    for first, last in prog.level_spans(cluster):
+        allowed = CONSTANTS + [prog.dst[cluster][t] for t in range(first)
+                               if prog.dst[cluster][t] not in exclude]
+        for s in range(first, last + 1):
+            if s in prog.lanes[cluster]:
+                continue
+            prog.put(cluster, s, random_step(rng, allowed), rcv=s >= 4 and rng.random() < p_rcv)
+
+
+def route_background(prog, quiet_sources=(), inbound=range(32, 64), p_inbound=0.3):
+    """Routes every received bit not yet routed, and random outbound bits."""
+    rng = prog.rng
+    quiet_sources = set(quiet_sources)
+    for c in range(m.CLUSTERS):
+        for t in sorted(prog.rcv[c]):
+            for r in range(m.LANES):
+                if (t - 4, 16 * c + r) in prog.routed:
+                    continue
+                sources = [x for x in range(m.CLUSTERS) if (x, t - 4) not in quiet_sources]
+                if rng.random() < p_inbound or not sources:
+                    prog.receive(c, t, r, ("in", rng.choice(list(inbound))))
+                else:
+                    prog.receive(c, t, r, ("res", rng.choice(sources), rng.randrange(16)))
+    for k in range(prog.steps + 1):
+        for port in range(64):
+            if (k, 64 + port) in prog.routed:
+                continue
+            if rng.random() < 0.5:
+                prog.send(k, port, ("in", rng.randrange(64)))
+            else:
+                prog.send(k, port, ("res", rng.randrange(4), rng.randrange(16)))
+
+
+def random_logic(prog, cluster, p_toggle, p_rcv):
+    """General random program: a counter at step 0 and random levels that read any word.
+
+    A level whose first step reads the counter's bit 0 runs in every cycle.
+    """
+    rng = prog.rng
+    steps = prog.steps
+    dst = prog.allocate(cluster)
+    prog.randomize_net(cluster)
+    starts = random_starts(rng, steps)
+    prog.levels(cluster, starts)
+    count = dst[0]
+    lanes = [counter_lane(i, count) for i in range(4)]
+    lanes += random_lanes(rng, [count, count ^ 1], [count, count ^ 1], count=12)
+    prog.put(cluster, 0, lanes)
+    everything = list(range(m.HALVES))
+    for s in range(1, steps + 1):
+        toggle = s in starts and rng.random() < p_toggle
+        if toggle:
+            other = rng.randrange(m.NET_WORDS)
+            allowed_a = sorted({count, count ^ 1, 2 * other, 2 * other + 1})
+        else:
+            allowed_a = pick_pair(rng, everything)
+        lanes = random_lanes(rng, allowed_a, pick_pair(rng, everything))
+        if toggle:
+            lanes[0] = (lanes[0][0], [(count, 0)] + lanes[0][1][1:])
+        prog.put(cluster, s, lanes, rcv=s >= 4 and rng.random() < p_rcv)
+
+
+def constant_step(prog):
+    return random_step(prog.rng, CONSTANTS)
+
+
+def random_xin(prog):
+    for c in range(prog.cycles):
+        prog.xin[c] = [prog.rng.getrandbits(64) for _ in range(prog.steps + 1)]
+
+
+def steady_xin(prog, mask=0xFFFFFFFF00000000):
+    row = [prog.rng.getrandbits(64) & mask for _ in range(prog.steps + 1)]
+    for c in range(prog.cycles):
+        prog.xin[c] = list(row)
+
+
+# Programs
+
+def workload():
+    # Every level of every cluster reads bit 0 of its counter, so all 4 x 64 steps run in
+    # every cycle; received and outbound bits come from random results and inbound bits.
+    prog = Program("workload", 1001, steps=63, cycles=6)
+    for c in range(m.CLUSTERS):
+        random_logic(prog, c, p_toggle=1.0, p_rcv=0.5)
+    route_background(prog, inbound=range(64))
+    random_xin(prog)
+    return prog
+
+
+def gating():
+    # One single-step level feeds the next in each cluster. Cluster 0: the input changes
+    # through results in every cycle. Cluster 1: only received bits change, in cycles 1 and 3
+    # but not 2. Cluster 2: nothing changes. Cluster 3: the feeding step runs but computes the
+    # same value, so the level after it is gated.
+    prog = Program("gating", 1003, steps=15, cycles=4)
+    for c in range(m.CLUSTERS):
+        prog.allocate(c)
+        prog.randomize_net(c)
+    zero = CONSTANTS[3]
+    for c in range(m.CLUSTERS):
+        prog.net[c][zero] = 0
+
+    d = prog.dst[0]
+    prog.levels(0, [0, 1, 2, 3, 5, 8, 12])
+    prog.put(0, 0, [lane(NOT, (d[0], i)) for i in range(16)])
+    prog.put(0, 1, [lane(XOR, (d[0], i), (CONSTANTS[0], i)) for i in range(16)])
+    prog.put(0, 2, [lane(NOT, (d[1], i)) for i in range(16)])
+    prog.put(0, 3, [lane(XOR, (d[1], i), (CONSTANTS[1], 15 - i)) for i in range(16)])
+    prog.put(0, 4, [lane(AND, (d[1], i), (CONSTANTS[1], i)) for i in range(16)])
+
+    d = prog.dst[1]
+    prog.levels(1, [0, 3, 6, 7, 8, 12])
+    prog.put(1, 6, constant_step(prog), rcv=True)
+    prog.put(1, 7, [lane(NOT, (d[6], 16 + i)) for i in range(16)])
+    for r in range(8):
+        prog.receive(1, 6, r, ("in", r))
+        prog.receive(1, 6, 8 + r, ("res", 2, r))
+
+    d = prog.dst[2]
+    prog.levels(2, [0, 4, 9, 10, 12])
+    prog.put(2, 9, constant_step(prog), rcv=True)
+    prog.put(2, 10, [lane(XOR, (d[9], i), (d[9], 16 + i)) for i in range(16)])
+    prog.put(2, 11, [lane(NOT, (d[9], 31 - i)) for i in range(16)])
+    for r in range(8):
+        prog.receive(2, 9, r, ("res", 2, 8 + r))
+        prog.receive(2, 9, 8 + r, ("in", 8 + r))
+
+    d = prog.dst[3]
+    prog.levels(3, [0, 3, 4, 5, 6, 10])
+    prog.put(3, 3, [lane(NOT, (d[3], i)) for i in range(16)])
+    prog.put(3, 4, [lane(AND, (d[3], i), (zero, i)) for i in range(16)])
+    prog.put(3, 5, [lane(NOT, (d[4], i)) for i in range(16)])
+
+    for c in range(m.CLUSTERS):
+        for s in range(prog.steps + 1):
+            if s not in prog.lanes[c]:
+                prog.put(c, s, constant_step(prog))
+    route_background(prog)
+    steady_xin(prog)
+    for c, value in enumerate([0x3C, 0xA5, 0xA5, 0x5A]):
+        prog.xin[c][2] = (prog.xin[c][2] & ~0xFF) | value
+        prog.xin[c][5] = (prog.xin[c][5] & ~0xFF00) | 0x7700
+    return prog
+
+
+def first_cycle():
+    # A level buffers a zero constant into a zero destination and the next level inverts it:
+    # only the full-evaluation cycle makes the inverter run. A feedback level at step 1 picks
+    # the change up in cycle 1. Clusters 0 and 1 start from an all-zero net store, clusters 2
+    # and 3 have random received halves in steps 0 to 3. Exchange words 0 to 2 and 12 to 15
+    # route ones to every received bit of steps with rcv_en = 0, so a wrong write shows.
+    prog = Program("first_cycle", 1004, steps=15, cycles=3)
+    prog.dead_fields = True
+    rng = prog.rng
+    zero = CONSTANTS[0]
+    for c in range(m.CLUSTERS):
+        d = prog.allocate(c)
+        if c >= 2:
+            for s in range(4):
+                prog.net[c][d[s]] = rng.getrandbits(16) << 16
+        prog.levels(c, [0, 1, 2, 3, 4, 5, 6, 7, 8, 12])
+        prog.put(c, 0, [lane(BUF, (zero, i)) for i in range(16)])
+        prog.put(c, 1, [lane(BUF, (d[5], i)) for i in range(16)])
+        prog.put(c, 2, [lane(NOT, (zero, i)) for i in range(8)])
+        prog.put(c, 3, [lane(XOR, (d[2], i), (zero, i)) for i in range(16)])
+        prog.put(c, 4, [lane(BUF, (zero, i)) for i in range(16)])
+        prog.put(c, 5, [lane(NOT, (d[4], i)) for i in range(16)])
+        prog.put(c, 6, [lane(BUF, (d[5], i)) for i in range(16)])
+        prog.put(c, 7, [lane(AND, (d[6], i), (d[1], i)) for i in range(16)], rcv=True)
+        for s in range(8, prog.steps + 1):
+            prog.put(c, s, [lane(rng.choice([BUF, NOT]), (zero, rng.randrange(32)))
+                            for _ in range(16)])
+        for r in range(16):
+            prog.receive(c, 7, r, ("in", 16 * c + r) if c == 0 else ("res", c - 1, r))
+    for k in [0, 1, 2] + list(range(prog.steps - 3, prog.steps + 1)):
+        for f in range(64):
+            prog.fields[k][f] = 64 + f
+    for c in range(prog.cycles):
+        for s in range(prog.steps + 1):
+            prog.xin[c][s] = m.MASK64 if s >= prog.steps - 3 or s < 3 else rng.getrandbits(64)
+    route_background(prog)
+    return prog
+
+
+def endreq():
+    # Random logic with counters and feedback, and an end request in every cycle. Cycle 0 is
+    # the full-evaluation cycle and cycle 2 asks for step 23 = STEPS, so both are ignored.
+    prog = Program("endreq", 1005, steps=23, cycles=5, flags=FLAG_END_REQUESTS)
+    for c in range(m.CLUSTERS):
+        random_logic(prog, c, p_toggle=0.6, p_rcv=0.4)
+    route_background(prog, inbound=range(64))
+    random_xin(prog)
+    prog.end = [12, 16, 23, 2, 19]
+    return prog
+
+
+def quiet():
+    # Each cluster holds one feedback pair: D (step 20) takes a new value in the full cycle,
+    # F (step 1) copies it in cycle 1, and the levels downstream of F follow. From cycle 2 on
+    # nothing runs, so the testbench may end those cycles as soon as cyc_idle rises.
+    prog = Program("quiet", 1006, steps=23, cycles=5, flags=FLAG_IDLE_END)
+    rng = prog.rng
+    late = 20
+    for c in range(m.CLUSTERS):
+        d = prog.allocate(c)
+        prog.randomize_net(c)
+        prog.levels(c, random_starts(rng, prog.steps, singles=(1, 2, late)))
+        prog.put(c, 1, [lane(BUF, (d[late], i)) for i in range(16)])
+        prog.put(c, 2, [lane(XOR, (d[1], i), (CONSTANTS[c], i)) for i in range(16)])
+        prog.put(c, late, random_step(rng, CONSTANTS))
+        background(prog, c, p_rcv=0.3)
+    route_background(prog)
+    steady_xin(prog)
+    return prog
+
+
+HOLDOFF_STEP = 2
+HOLDOFF_READER = HOLDOFF_STEP + 30
+
+
+def holdoff():
+    # An inbound bit rises in cycle 1 at step 2 and lands in cluster 1 with step 6. The level
+    # at step 32 of cluster 1 is the only one that reads it. F (cluster 0, step 2) runs in
+    # cycle 1 without a change of value, so the tile itself must keep cyc_idle low until the
+    # landing: a single-tile testbench has no neighbour to hold it low.
+    prog = Program("holdoff", 1007, steps=35, cycles=4, flags=FLAG_IDLE_END)
+    rng = prog.rng
+    step, landing, reader, late = HOLDOFF_STEP, HOLDOFF_STEP + 4, HOLDOFF_READER, 33
+    singles = {0: (step, late), 1: (landing, reader), 2: (), 3: ()}
+    for c in range(m.CLUSTERS):
+        prog.allocate(c)
+        prog.randomize_net(c)
+        prog.levels(c, random_starts(rng, prog.steps, singles=singles[c]))
+    d0, d1 = prog.dst[0], prog.dst[1]
+    prog.put(0, step, [lane(0, (d0[late], i)) for i in range(16)])
+    prog.put(0, late, random_step(rng, CONSTANTS))
+    prog.put(1, landing, random_step(rng, CONSTANTS), rcv=True)
+    prog.put(1, reader, [lane(NOT if i & 1 else BUF, (d1[landing], 16 + 3)) for i in range(16)])
+    prog.receive(1, landing, 3, ("in", 5))
+    prog.net[1][d1[landing]] &= ~(1 << 19)
+    for port in range(16):
+        prog.send(reader, port, ("res", 1, port))
+    background(prog, 0, p_rcv=0.3)
+    background(prog, 1, exclude=[d1[landing], d1[reader]], p_rcv=0.3)
+    background(prog, 2, p_rcv=0.3)
+    background(prog, 3, p_rcv=0.3)
+    route_background(prog, quiet_sources=[(1, reader)])
+    steady_xin(prog)
+    for c in range(1, prog.cycles):
+        prog.xin[c][step] |= 1 << 5
+    return prog
+
+
+ALWAYS_STEP = 18
+
+
+def always():
+    # Cluster 2 step 18 is a level with always set and an empty mask. It increments a counter
+    # in its own destination, so it changes in every cycle while everything else is quiet.
+    # The counter goes out on port bits 63:60 and into received bits of cluster 3 step 22.
+    prog = Program("always", 1008, steps=23, cycles=4, flags=FLAG_IDLE_END)
+    rng = prog.rng
+    step = ALWAYS_STEP
+    for c in range(m.CLUSTERS):
+        prog.allocate(c)
+        prog.randomize_net(c)
+        singles = (step,) if c == 2 else (step + 4,) if c == 3 else ()
+        prog.levels(c, random_starts(rng, prog.steps, singles=singles))
+    count = prog.dst[2][step]
+    lanes = [counter_lane(i, count) for i in range(4)]
+    lanes += [lane(BUF, (count, i)) for i in range(4, 16)]
+    prog.put(2, step, lanes)
+    prog.always[2].add(step)
+    prog.empty_mask[2].add(step)
+    prog.put(3, step + 4, random_step(rng, CONSTANTS), rcv=True)
+    for i in range(4):
+        prog.receive(3, step + 4, i, ("res", 2, i))
+        prog.send(step, 60 + i, ("res", 2, i))
+    for c in range(m.CLUSTERS):
+        background(prog, c, exclude=[count, prog.dst[3][step + 4]], p_rcv=0.3)
+    route_background(prog, quiet_sources=[(2, step)])
+    steady_xin(prog)
+    return prog
+
+
+def exchange():
+    # Cluster 0 step 5 results land in cluster 1 with step 9 (and reversed in cluster 2) and
+    # are read by step 10 through forwarding; cluster 1 step 10 results go on to cluster 2
+    # step 14, read by step 15. Cluster 3 receives its own step 6 results. Port bits 15:0
+    # carry inbound bits 63:48, bits 47:16 carry results of clusters 0 and 1.
+    prog = Program("exchange", 1009, steps=15, cycles=3)
+    rng = prog.rng
+    for c in range(m.CLUSTERS):
+        prog.allocate(c)
+        prog.randomize_net(c)
+    d = prog.dst
+    prog.levels(0, [0, 1, 5, 6, 9, 12])
+    prog.put(0, 0, [lane(NOT, (d[0][0], i)) for i in range(16)])
+    prog.put(0, 5, [lane(XOR, (d[0][0], i), (CONSTANTS[0], i)) for i in range(16)])
+    prog.put(0, 15, constant_step(prog), rcv=True)
+
+    prog.levels(1, [0, 4, 9, 10, 11, 12])
+    prog.put(1, 9, constant_step(prog), rcv=True)
+    prog.put(1, 10, [lane(NOT, (d[1][9], 16 + i)) for i in range(16)])
+    prog.put(1, 11, [lane(XOR, (d[1][9], 16 + i), (d[1][10], 15 - i)) for i in range(16)])
+
+    prog.levels(2, [0, 4, 7, 8, 9, 10, 14, 15])
+    prog.put(2, 7, constant_step(prog), rcv=True)
+    prog.put(2, 8, [lane(BUF, (d[2][7], 16 + i)) for i in range(16)])
+    prog.put(2, 9, constant_step(prog), rcv=True)
+    prog.put(2, 10, [lane(AND, (d[2][9], 16 + i), (d[2][8], i)) for i in range(16)])
+    prog.put(2, 14, constant_step(prog), rcv=True)
+    prog.put(2, 15, [lane(NOT, (d[2][14], 16 + i)) for i in range(16)])
+
+    prog.levels(3, [0, 1, 6, 7, 10, 11, 12])
+    prog.put(3, 0, [lane(NOT, (d[3][0], i)) for i in range(16)])
+    prog.put(3, 6, [lane(XOR, (d[3][0], i), (CONSTANTS[5], i)) for i in range(16)])
+    prog.put(3, 10, constant_step(prog), rcv=True)
+    prog.put(3, 11, [lane(BUF, (d[3][10], 16 + i)) for i in range(16)])
+
+    for r in range(16):
+        prog.receive(1, 9, r, ("res", 0, r))
+        prog.receive(2, 9, r, ("res", 0, 15 - r))
+        prog.receive(2, 14, r, ("res", 1, r))
+        prog.receive(2, 7, r, ("in", r))
+        prog.receive(3, 10, r, ("res", 3, r))
+        prog.receive(0, 15, r, ("res", 3, r) if r < 8 else ("in", 32 + r))
+    for k in range(prog.steps + 1):
+        for port in range(16):
+            prog.send(k, port, ("in", 48 + port))
+            prog.send(k, 16 + port, ("res", 1, port))
+            prog.send(k, 32 + port, ("res", 0, port))
+    for c in range(m.CLUSTERS):
+        background(prog, c)
+    route_background(prog, inbound=range(64))
+    random_xin(prog)
+    return prog
+
+
+def reset():
+    # Small random program with mixed gating, used around eval and fabric resets.
+    prog = Program("reset", 1010, steps=31, cycles=3)
+    for c in range(m.CLUSTERS):
+        random_logic(prog, c, p_toggle=0.5, p_rcv=0.4)
+    route_background(prog, inbound=range(64))
+    random_xin(prog)
+    return prog
+
+
+# Rules that a compiled program must obey
+
+def check_rules(tile, prog):
+    steps = tile.steps
+    if steps < 15:
+        raise ValueError("STEPS below 15")
+    for c in range(m.CLUSTERS):
+        words = [tile.schedule_word(c, s) for s in range(steps + 1)]
+        decoded = [m.Step(w) for w in words]
+        for s, word in enumerate(words):
+            if word >> m.SCHEDULE_USED_BITS:
+                raise ValueError("cluster %d step %d: unused schedule bits set" % (c, s))
+            if s < 4 and decoded[s].rcv_en:
+                raise ValueError("cluster %d step %d: rcv_en in steps 0 to 3" % (c, s))
+            if s and decoded[s].dst <= decoded[s - 1].dst:
+                raise ValueError("cluster %d step %d: destinations not increasing" % (c, s))
+        expected, index = 0, 0
+        while True:
+            if index >= m.LEVELS:
+                raise ValueError("cluster %d: no final level" % c)
+            level = tile.level_word(c, index)
+            if level.first != expected or level.last < level.first or level.reserved:
+                raise ValueError("cluster %d level %d: bad span" % (c, index))
+            if level.first_dst != decoded[level.first].dst:
+                raise ValueError("cluster %d level %d: bad first_dst" % (c, index))
+            mask = 0
+            for s in range(level.first, level.last + 1):
+                for h in decoded[s].halves_read:
+                    mask |= 1 << h
+            loaded = tile.mask_word(c, index)
+            if loaded != mask and not (level.always and loaded == 0):
+                raise ValueError("cluster %d level %d: mask differs from reads" % (c, index))
+            if level.final:
+                if level.last != steps:
+                    raise ValueError("cluster %d: final level ends before STEPS" % c)
+                break
+            expected = level.last + 1
+            index += 1
+    if not prog.dead_fields:
+        for k in range(steps + 1):
+            word = tile.exchange_word(k)
+            for f in range(64):
+                value = m.bits(word, 7 * f, 7)
+                target = k + 4
+                live = target <= steps and m.Step(tile.schedule_word(f >> 4, target)).rcv_en
+                if value and not live:
+                    raise ValueError("exchange word %d field %d routes to no step" % (k, f))
+
+
+# Running the model
+
+def load_tile(load):
+    tile = m.Tile()
+    for address, data in load:
+        if not tile.write(address, data):
+            raise ValueError("load write to %05x refused" % address)
+    return tile
+
+
+def run(load, prog, ends):
+    tile = load_tile(load)
+    tile.write(m.REG_CTRL, 2)
+    results = [tile.run_cycle(prog.xin[c], ends[c]) for c in range(prog.cycles)]
+    return tile, results
+
+
+def snapshot(tile):
+    return [list(tile.net[c]) for c in range(m.CLUSTERS)]
+
+
+def check_idle_end(load, prog, reference_tile, reference):
+    """Ending any cycle early after its last ungated step must change no result."""
+    steps = prog.steps
+    expected = snapshot(reference_tile)
+
+    def earliest(result):
+        if result.last_open < 0:
+            return 1
+        return result.last_open + 4
+
+    def compare(ends, label):
+        tile, results = run(load, prog, ends)
+        if snapshot(tile) != expected or tile.evals != reference_tile.evals:
+            raise ValueError("%s: early end at %s changes the results" % (prog.name, label))
+        for c, result in enumerate(results):
+            if result.xout[:result.last_step + 1] != reference[c].xout[:result.last_step + 1]:
+                raise ValueError("%s: early end at %s changes xout" % (prog.name, label))
+
+    for c in range(1, prog.cycles):
+        for last in range(earliest(reference[c]), steps):
+            ends = [None] * prog.cycles
+            ends[c] = last - 1
+            compare(ends, "cycle %d step %d" % (c, last))
+    ends = [None] + [earliest(r) - 1 if earliest(r) < steps else None for r in reference[1:]]
+    compare(ends, "every cycle")
+
+
+def ran(results, cycle, cluster):
+    return [s for s, opened in enumerate(results[cycle].open) if opened[cluster]]
+
+
+def check_intent(prog, load, tile, results):
+    """Checks that each program exercises what its comment says."""
+    later = range(1, prog.cycles)
+    name = prog.name
+    if name == "workload":
+        ok = tile.evals == 64 * tile.clocks
+    elif name == "gating":
+        ok = (all(ran(results, c, 0) == [0, 1, 2, 3, 4] for c in later)
+              and [7 in ran(results, c, 1) for c in later] == [True, False, True]
+              and all(not ran(results, c, 2) for c in later)
+              and all(ran(results, c, 3) == [3, 4] for c in later))
+    elif name == "first_cycle":
+        start = load_tile(load)
+        kept = all(start.net[c][prog.dst[c][s]] >> 16 == tile.net[c][prog.dst[c][s]] >> 16
+                   for c in range(m.CLUSTERS) for s in range(7))
+        inverted = all(tile.net[c][prog.dst[c][5]] == 0xFFFF for c in range(m.CLUSTERS))
+        ok = kept and inverted and all(5 not in ran(results, c, x) for c in later
+                                       for x in range(m.CLUSTERS))
+    elif name == "endreq":
+        full, _ = run(load, prog, [None] * prog.cycles)
+        ok = (snapshot(full) != snapshot(tile)
+              and [r.last_step for r in results] == [23, 17, 23, 3, 20])
+    elif name == "quiet":
+        ok = results[1].last_open >= 0 and all(r.last_open < 0 for r in results[2:])
+    elif name == "holdoff":
+        ok = ([ran(results, 1, c) for c in range(m.CLUSTERS)]
+              == [[HOLDOFF_STEP], [HOLDOFF_READER], [], []]
+              and all(r.last_open < 0 for r in results[2:]))
+    elif name == "always":
+        ok = all([ran(results, c, x) for x in range(m.CLUSTERS)] == [[], [], [ALWAYS_STEP], []]
+                 for c in later)
+    elif name == "exchange":
+        ok = all(10 in ran(results, c, 1) and 15 in ran(results, c, 2) for c in later)
+    else:
+        ok = True
+    if not ok:
+        raise ValueError("%s does not do what it should" % name)
+
+
+# Output
+
+def write_hex(path, header, words):
+    with open(path, "w") as f:
+        f.write(header + "\n")
+        for word in words:
+            f.write("%08x\n" % (word & m.MASK32))
+
+
+def pairs(items):
+    words = []
+    for address, data in items:
+        words += [address, data]
+    return words
+
+
+def emit(prog, load, expect, results, evals, clocks):
+    folder = os.path.join(CASES, prog.name)
+    os.makedirs(folder, exist_ok=True)
+    header = "// generated by model/gen_cases.py, program %s, seed %d" % (prog.name, prog.seed)
+    flags = prog.flags
+    meta = [prog.steps, HOLDOFF, prog.cycles, len(load), len(expect), evals, clocks, flags,
+            prog.cycles]
+    write_hex(os.path.join(folder, "meta.hex"), header, meta)
+    write_hex(os.path.join(folder, "load.hex"), header, pairs(load))
+    write_hex(os.path.join(folder, "expect.hex"), header, pairs(expect))
+    xin, xout, end, active = [], [], [], []
+    for c, result in enumerate(results):
+        for s in range(prog.steps + 1):
+            xin += [prog.xin[c][s], prog.xin[c][s] >> 32]
+            xout += [result.xout[s], result.xout[s] >> 32]
+        end.append(m.MASK32 if prog.end[c] is None else prog.end[c])
+        active.append(m.MASK32 if result.last_open < 0 else result.last_open)
+    write_hex(os.path.join(folder, "xin.hex"), header, xin)
+    write_hex(os.path.join(folder, "xout.hex"), header, xout)
+    write_hex(os.path.join(folder, "end.hex"), header, end)
+    write_hex(os.path.join(folder, "active.hex"),
+              header + "\n// per cycle: last step at which some cluster ran a step", active)
+
+
+def net_expect(tile):
+    return [(m.net_address(c, h >> 1, h & 1), tile.read(m.net_address(c, h >> 1, h & 1)))
+            for c in range(m.CLUSTERS) for h in range(m.HALVES)]
+
+
+def generate(prog):
+    load = prog.build()
+    tile = load_tile(load)
+    check_rules(tile, prog)
+    tile, results = run(load, prog, prog.end)
+    if prog.flags & FLAG_IDLE_END:
+        check_idle_end(load, prog, tile, results)
+    check_intent(prog, load, tile, results)
+    emit(prog, load, net_expect(tile), results, tile.evals, tile.clocks)
+    return tile, results, load
+
+
+def loadback():
+    # Random words in every memory of every partition, chunks written in shuffled order with
+    # the last chunk last, one word written twice. Read back: the whole net store of cluster 2,
+    # every other net-store chunk written, and two whole words of every schedule macro, mask
+    # memory, level-word memory and exchange macro.
+    prog = Program("loadback", 1002, steps=42, cycles=0)
+    rng = prog.rng
+    load = [(m.REG_STEPS, 42), (m.REG_HOLDOFF, 19)]
+    expect = [(m.REG_STEPS, 42), (m.REG_HOLDOFF, 19), (m.REG_STATUS, 5)]
+
+    def shuffled(count):
+        order = list(range(count - 1))
+        rng.shuffle(order)
+        return order + [count - 1]
+
+    def put_word(address_of, parts, count, width):
+        for macro, part in enumerate(split(parts, len(address_of), width)):
+            data = chunks(part, count)
+            for q in shuffled(count):
+                load.append((address_of[macro](q), data[q]))
+
+    written = {}
+    for c in range(m.CLUSTERS):
+        steps = [0, 255, rng.randrange(1, 255)]
+        for n, a in enumerate(steps):
+            if n == 2:
+                put_word([lambda q, mc=mc, a=a, c=c: m.schedule_address(c, mc, a, q)
+                          for mc in range(6)], rng.getrandbits(m.SCHEDULE_USED_BITS), 4, 128)
+            put_word([lambda q, mc=mc, a=a, c=c: m.schedule_address(c, mc, a, q)
+                      for mc in range(6)], rng.getrandbits(m.SCHEDULE_USED_BITS), 4, 128)
+        levels = [0, 63, rng.randrange(1, 63)]
+        for level in levels:
+            put_word([lambda q, level=level, c=c: m.mask_address(c, level, q)],
+                     rng.getrandbits(256), 8, 256)
+            load.append((m.level_address(c, level), rng.getrandbits(26)))
+        words = range(m.NET_WORDS) if c == 2 else [0, 127, rng.randrange(1, 127)]
+        for w in words:
+            for q in (1, 0):
+                load.append((m.net_address(c, w, q), rng.getrandbits(32)))
+        written[c] = (steps, levels, words)
+    exchange = [0, 255, rng.randrange(1, 128), rng.randrange(128, 255)]
+    for k in exchange:
+        put_word([lambda q, mc=mc, k=k: m.exchange_address(mc, k, q) for mc in range(7)],
+                 rng.getrandbits(896), 4, 128)
+
+    tile = load_tile(load)
+    for c in range(m.CLUSTERS):
+        steps, levels, words = written[c]
+        for macro in range(m.SCHEDULE_MACROS):
+            for a in (steps[macro % 3], steps[(macro + 1) % 3]):
+                expect += [(m.schedule_address(c, macro, a, q), None) for q in range(4)]
+        for level in levels[:2] if c % 2 else levels[1:]:
+            expect += [(m.mask_address(c, level, q), None) for q in range(8)]
+            expect.append((m.level_address(c, level), None))
+        expect += [(m.net_address(c, w, q), None) for w in words for q in range(2)]
+    for macro in range(m.EXCHANGE_MACROS):
+        for k in (exchange[macro % 4], exchange[(macro + 2) % 4]):
+            expect += [(m.exchange_address(macro, k, q), None) for q in range(4)]
+    expect = [(address, tile.read(address)) for address, _ in expect]
+    if any(data is None for _, data in expect):
+        raise ValueError("loadback reads an unmapped address")
+    emit(prog, load, expect, [], 0, 0)
+    return tile, load, expect
+
+
+PROGRAMS = [workload, gating, first_cycle, endreq, quiet, holdoff, always, exchange, reset]
+
+
+def main():
+    tile, load, expect = loadback()
+    print("%-12s load %5d  expect %4d  cycles 0" % ("loadback", len(load), len(expect)))
+    for make in PROGRAMS:
+        prog = make()
+        tile, results, load = generate(prog)
+        active = " ".join("%d" % r.last_open for r in results)
+        print("%-12s load %5d  expect %4d  cycles %d  EVALS %6d  CLOCKS %4d  last run %s"
+              % (prog.name, len(load), 4 * m.HALVES, prog.cycles, tile.evals, tile.clocks,
+                 active))
+
+
+if __name__ == "__main__":
+    main()
