@@ -63,9 +63,7 @@
       "+test=holdoff",
       "+test=always",
       "+test=exchange",
-      "+test=reset_eval",
-      "+test=reset_fabric",
-      "+test=reset_both"
+      "+test=reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -252,6 +252,28 @@ def random_starts(rng, steps, singles=(), longest=4):
     return starts
 
 
+def long_starts(rng, steps, cuts=(), shortest=5, longest=8):
+    """Level starts for a few long levels, with a level starting at every step of cuts.
+
+    The work-left scan reads one level in each clock that the level prefetch leaves free, so
+    long levels let it finish early in the cycle.
+    """
+    bounds = sorted(set(cuts) | {0, steps + 1})
+    starts = []
+    for first, end in zip(bounds, bounds[1:]):
+        s = first
+        while end - s > longest:
+            left = end - s
+            if left >= 2 * shortest:
+                size = rng.randint(shortest, min(longest, left - shortest))
+            else:
+                size = left // 2
+            starts.append(s)
+            s += size
+        starts.append(s)
+    return starts
+
+
 def background(prog, cluster, exclude=(), p_rcv=0.0):
     """Feed-forward random logic in every step not yet defined.
 
@@ -458,18 +480,19 @@ def endreq():
 
 
 def quiet():
-    # Each cluster holds one feedback pair: D (step 20) takes a new value in the full cycle,
-    # F (step 1) copies it in cycle 1, and the levels downstream of F follow. From cycle 2 on
-    # nothing runs, so the testbench may end those cycles as soon as cyc_idle rises.
-    prog = Program("quiet", 1006, steps=23, cycles=5, flags=FLAG_IDLE_END)
+    # Each cluster holds one feedback pair: D (step 24) takes a new value in the full cycle,
+    # F (step 1, level 0) copies it in cycle 1, and the levels downstream of F follow. From
+    # cycle 2 on nothing runs, so the testbench may end those cycles as soon as cyc_idle rises.
+    prog = Program("quiet", 1006, steps=31, cycles=5, flags=FLAG_IDLE_END)
     rng = prog.rng
-    late = 20
+    late = 24
     for c in range(m.CLUSTERS):
         d = prog.allocate(c)
         prog.randomize_net(c)
-        prog.levels(c, random_starts(rng, prog.steps, singles=(1, 2, late)))
+        starts = long_starts(rng, prog.steps)
+        prog.levels(c, starts)
         prog.put(c, 1, [lane(BUF, (d[late], i)) for i in range(16)])
-        prog.put(c, 2, [lane(XOR, (d[1], i), (CONSTANTS[c], i)) for i in range(16)])
+        prog.put(c, starts[1], [lane(XOR, (d[1], i), (CONSTANTS[c], i)) for i in range(16)])
         prog.put(c, late, random_step(rng, CONSTANTS))
         background(prog, c, p_rcv=0.3)
     route_background(prog)
@@ -478,22 +501,22 @@ def quiet():
 
 
 HOLDOFF_STEP = 2
-HOLDOFF_READER = HOLDOFF_STEP + 30
+HOLDOFF_READER = 20
 
 
 def holdoff():
     # An inbound bit rises in cycle 1 at step 2 and lands in cluster 1 with step 6. The level
-    # at step 32 of cluster 1 is the only one that reads it. F (cluster 0, step 2) runs in
-    # cycle 1 without a change of value, so the tile itself must keep cyc_idle low until the
-    # landing: a single-tile testbench has no neighbour to hold it low.
-    prog = Program("holdoff", 1007, steps=35, cycles=4, flags=FLAG_IDLE_END)
+    # at step 20 of cluster 1 is the only one that reads it. Level 0 of cluster 0 ends with F
+    # (step 2), which runs in cycle 1 without a change of value, so the tile itself must keep
+    # cyc_idle low until the landing: a single-tile testbench has no neighbour to hold it low.
+    prog = Program("holdoff", 1007, steps=31, cycles=4, flags=FLAG_IDLE_END)
     rng = prog.rng
-    step, landing, reader, late = HOLDOFF_STEP, HOLDOFF_STEP + 4, HOLDOFF_READER, 33
-    singles = {0: (step, late), 1: (landing, reader), 2: (), 3: ()}
+    step, landing, reader, late = HOLDOFF_STEP, HOLDOFF_STEP + 4, HOLDOFF_READER, 27
+    cuts = {0: (step + 1,), 1: (reader,), 2: (), 3: ()}
     for c in range(m.CLUSTERS):
         prog.allocate(c)
         prog.randomize_net(c)
-        prog.levels(c, random_starts(rng, prog.steps, singles=singles[c]))
+        prog.levels(c, long_starts(rng, prog.steps, cuts=cuts[c]))
     d0, d1 = prog.dst[0], prog.dst[1]
     prog.put(0, step, [lane(0, (d0[late], i)) for i in range(16)])
     prog.put(0, late, random_step(rng, CONSTANTS))
@@ -514,21 +537,22 @@ def holdoff():
     return prog
 
 
-ALWAYS_STEP = 18
+ALWAYS_STEP = 20
 
 
 def always():
-    # Cluster 2 step 18 is a level with always set and an empty mask. It increments a counter
-    # in its own destination, so it changes in every cycle while everything else is quiet.
-    # The counter goes out on port bits 63:60 and into received bits of cluster 3 step 22.
-    prog = Program("always", 1008, steps=23, cycles=4, flags=FLAG_IDLE_END)
+    # The level at step 20 of cluster 2 has always set and an empty mask. Its first step
+    # increments a counter in its own destination, so it changes in every cycle while
+    # everything else is quiet. The counter goes out on port bits 63:60 and into received
+    # bits of cluster 3 step 24.
+    prog = Program("always", 1008, steps=31, cycles=4, flags=FLAG_IDLE_END)
     rng = prog.rng
     step = ALWAYS_STEP
     for c in range(m.CLUSTERS):
         prog.allocate(c)
         prog.randomize_net(c)
-        singles = (step,) if c == 2 else (step + 4,) if c == 3 else ()
-        prog.levels(c, random_starts(rng, prog.steps, singles=singles))
+        cuts = (step,) if c == 2 else (step + 4,) if c == 3 else ()
+        prog.levels(c, long_starts(rng, prog.steps, cuts=cuts))
     count = prog.dst[2][step]
     lanes = [counter_lane(i, count) for i in range(4)]
     lanes += [lane(BUF, (count, i)) for i in range(4, 16)]
@@ -711,6 +735,12 @@ def ran(results, cycle, cluster):
     return [s for s, opened in enumerate(results[cycle].open) if opened[cluster]]
 
 
+def span_steps(prog, cluster, first):
+    """Steps of the level of cluster that starts at step first."""
+    spans = dict(prog.level_spans(cluster))
+    return list(range(first, spans[first] + 1))
+
+
 def check_intent(prog, load, tile, results):
     """Checks that each program exercises what its comment says."""
     later = range(1, prog.cycles)
@@ -737,10 +767,12 @@ def check_intent(prog, load, tile, results):
         ok = results[1].last_open >= 0 and all(r.last_open < 0 for r in results[2:])
     elif name == "holdoff":
         ok = ([ran(results, 1, c) for c in range(m.CLUSTERS)]
-              == [[HOLDOFF_STEP], [HOLDOFF_READER], [], []]
+              == [span_steps(prog, 0, 0), span_steps(prog, 1, HOLDOFF_READER), [], []]
+              and prog.level_spans(0)[0][1] == HOLDOFF_STEP
               and all(r.last_open < 0 for r in results[2:]))
     elif name == "always":
-        ok = all([ran(results, c, x) for x in range(m.CLUSTERS)] == [[], [], [ALWAYS_STEP], []]
+        level = span_steps(prog, 2, ALWAYS_STEP)
+        ok = all([ran(results, c, x) for x in range(m.CLUSTERS)] == [[], [], level, []]
                  for c in later)
     elif name == "exchange":
         ok = all(10 in ran(results, c, 1) and 15 in ran(results, c, 2) for c in later)
