@@ -1,0 +1,42 @@
+# Tile power grid: the partitions' grid up to M6, M7 to M9 across the tile
+source $::env(FLOW_DIR)/ep_tile/load.tcl
+
+read_db $build/2_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Rails and M5 and M6 straps as in the partitions, for the strips, channels, hub and
+# port registers. M7 straps cross the partitions' M6 supply pins, and the M8 and M9
+# mesh carries the tile's supply pins. The M6 to M7 and M8 to M9 vias need a wider
+# cut pitch than pdngen's default to keep the deck's via spacing.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 43.2 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions
+# Their supply pins are the M6 straps, met by the M7 straps above.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ep_cluster ep_exchange} \
+  -halo {2 2 2 2}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+write_db $build/2_pdn.odb

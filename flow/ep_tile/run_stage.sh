@@ -1,0 +1,139 @@
+#!/usr/bin/env bash
+# Run one stage of the tile, or one corner of a partition's abstract, when the content
+# of its inputs has changed.
+# usage: run_stage.sh STAGE                   (STAGE: synth floorplan pdn place image)
+#        run_stage.sh abstract LEVEL CORNER   (CORNER: slow fast)
+set -euo pipefail
+
+stage=$1
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+export FLOW_DIR=$root/flow
+export THREADS=${THREADS:-8}
+: "${FLOW_HOME:?FLOW_HOME must point at the ORFS flow directory}"
+
+# Each openroad run is held to THREADS cores, by default the last ones of the machine.
+cores=$(nproc)
+export CPUS=${CPUS:-$(( cores > THREADS ? cores - THREADS : 0 ))-$(( cores - 1 ))}
+
+setting() {
+  make --no-print-directory -s -f "$1" -E 'value-%: ; @echo $($*)' "value-$2"
+}
+
+if [ "$stage" = abstract ]; then
+  export LEVEL=$2
+  export ABSTRACT_CORNER=$3
+  export ABSTRACT_SOURCE=${ABSTRACT_SOURCE:-3_place}
+  config=flow/$LEVEL/config.mk
+  export BUILD_DIR=${BUILD_ROOT:-$root/build}/$LEVEL
+  export SDC_FILE=$(setting "$config" SDC_FILE)
+  export MACRO_LEFS=$(setting "$config" ADDITIONAL_LEFS)
+  export MACRO_LIBS=$(setting "$config" ADDITIONAL_LIBS)
+  inputs=("$BUILD_DIR/$ABSTRACT_SOURCE.odb" "$SDC_FILE" flow/scripts/abstract.tcl flow/ep_tile/run_stage.sh)
+  [ -f "$BUILD_DIR/$ABSTRACT_SOURCE.spef" ] && inputs+=("$BUILD_DIR/$ABSTRACT_SOURCE.spef")
+  outputs=("$BUILD_DIR/${LEVEL}_$ABSTRACT_CORNER.lib")
+  [ "$ABSTRACT_CORNER" = slow ] && outputs+=("$BUILD_DIR/$LEVEL.lef")
+  name=abstract_$ABSTRACT_CORNER
+  script=flow/scripts/abstract.tcl
+else
+  export LEVEL=ep_tile
+  config=flow/ep_tile/config.mk
+  export BUILD_DIR=${BUILD_ROOT:-$root/build}/$LEVEL
+  export SDC_FILE=${SDC_FILE:-$(setting "$config" SDC_FILE)}
+  export MACRO_LEFS=$(setting "$config" ADDITIONAL_LEFS)
+  export MACRO_LIBS=
+  export TILE_SLOW_LIBS=$(setting "$config" TILE_SLOW_LIBS)
+  export TILE_FAST_LIBS=$(setting "$config" TILE_FAST_LIBS)
+  export DONT_USE_CELLS=$(setting "$config" DONT_USE_CELLS)
+  scripts=(flow/scripts/load.tcl flow/ep_tile/load.tcl flow/ep_tile/run_stage.sh $MACRO_LEFS)
+  # The floorplan and the grid read the partitions' views but do not depend on them.
+  views=($TILE_SLOW_LIBS $TILE_FAST_LIBS)
+  case $stage in
+    synth)
+      generated=$(setting "$config" TILE_BUILD)/partitions.v
+      sources=$(setting "$config" VERILOG_FILES)
+      inputs=("$config" flow/scripts/synth.mk "$SDC_FILE" flow/ep_tile/run_stage.sh
+              ${sources/$generated/} $(setting "$config" PARTITION_RTL))
+      outputs=("$BUILD_DIR/1_synth.v")
+      ;;
+    floorplan)
+      inputs=("$BUILD_DIR/1_synth.v" "$SDC_FILE" "${scripts[@]}" flow/ep_tile/floorplan.tcl
+              flow/ep_tile/scan_swap.tcl flow/ep_tile/ring.tcl)
+      outputs=("$BUILD_DIR/2_floorplan.odb")
+      ;;
+    pdn)
+      inputs=("$BUILD_DIR/2_floorplan.odb" "${scripts[@]}" flow/ep_tile/pdn.tcl)
+      outputs=("$BUILD_DIR/2_pdn.odb")
+      ;;
+    place)
+      inputs=("$BUILD_DIR/2_pdn.odb" "$SDC_FILE" "${scripts[@]}" "${views[@]}" flow/ep_tile/place.tcl
+              flow/ep_tile/scan_stitch.tcl)
+      outputs=("$BUILD_DIR/3_place.odb" "$BUILD_DIR/3_1_global_place.odb")
+      ;;
+    image)
+      inputs=("$BUILD_DIR/3_place.odb" flow/ep_tile/image.tcl flow/ep_tile/run_stage.sh $MACRO_LEFS)
+      outputs=("$BUILD_DIR/3_place.png")
+      ;;
+    *)
+      echo "unknown stage $stage" >&2
+      exit 1
+      ;;
+  esac
+  name=$stage
+  script=flow/ep_tile/$stage.tcl
+fi
+mkdir -p "$BUILD_DIR/logs" "$BUILD_DIR/reports"
+
+# A missing input fails the stage; it is never skipped.
+for file in "${inputs[@]}"; do
+  [ -f "$file" ] || { echo "$LEVEL $name: missing input $file" >&2; exit 1; }
+done
+
+key=$( {
+  echo "$THREADS ${DONT_USE_CELLS:-} ${ABSTRACT_SOURCE:-}"
+  for file in "${inputs[@]}"; do
+    echo "$file $(sha256sum < "$file" | cut -d' ' -f1)"
+  done
+} | sha256sum | cut -d' ' -f1)
+stamp=$BUILD_DIR/.$name.key
+
+current=1
+[ -f "$stamp" ] && [ "$(cat "$stamp")" = "$key" ] || current=0
+for file in "${outputs[@]}"; do
+  [ -f "$file" ] || current=0
+done
+if [ $current = 1 ]; then
+  echo "$LEVEL $name: up to date"
+  exit 0
+fi
+
+rm -f "$stamp"
+log=$BUILD_DIR/logs/$name.log
+echo "$LEVEL $name: running on cores $CPUS, log in $log"
+start=$(date +%s)
+case $stage in
+  synth)
+    # Port-only black boxes of the partitions, straight from their RTL
+    yosys -q -l "$log" -p "read_verilog -lib $(setting "$config" PARTITION_RTL); write_verilog -blackboxes $generated" 2>> "$log"
+    orfs=(make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/$config" WORK_HOME="$BUILD_DIR/orfs"
+          SDC_FILE="$SDC_FILE" NUM_CORES="$THREADS")
+    results=$BUILD_DIR/orfs/results/asap7/$LEVEL/base
+    "${orfs[@]}" clean_synth >> "$log" 2>&1
+    taskset -c "$CPUS" /usr/bin/time -v "${orfs[@]}" "$results/1_2_yosys.v" >> "$log" 2>&1
+    cp "$results/1_2_yosys.v" "$BUILD_DIR/1_synth.v"
+    cp "$BUILD_DIR/orfs/reports/asap7/$LEVEL/base/synth_stat.txt" "$BUILD_DIR/reports/synth_stat.txt"
+    ;;
+  image)
+    QT_QPA_PLATFORM=offscreen taskset -c "$CPUS" /usr/bin/time -v openroad -no_init -no_splash -exit \
+      "$script" > "$log" 2>&1
+    [ -f "$BUILD_DIR/3_place.png" ] || { echo "no picture written, see $log" >&2; exit 1; }
+    ;;
+  *)
+    taskset -c "$CPUS" /usr/bin/time -v openroad -no_init -no_splash -exit "$script" > "$log" 2>&1
+    ;;
+esac
+elapsed=$(( $(date +%s) - start ))
+peak=$(sed -n 's/.*Maximum resident set size (kbytes): //p' "$log" | sort -n | tail -1)
+echo "$LEVEL $name: done in ${elapsed} s, peak ${peak:-?} kB" | tee -a "$BUILD_DIR/logs/runs.txt"
+echo "$key" > "$stamp"
