@@ -38,16 +38,16 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
       "+test=load",
+      "+test=exchange",
       "+test=gating",
       "+test=first_cycle",
+      "+test=always",
       "+test=endreq",
       "+test=quiet",
       "+test=holdoff",
-      "+test=always",
-      "+test=exchange",
-      "+test=reset"
+      "+test=reset",
+      "+test=workload"
     ]
   },
   "spec": "doc/interface.rst",

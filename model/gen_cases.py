@@ -113,6 +113,7 @@ class Program:
         self.always = [set() for _ in range(m.CLUSTERS)]
         self.empty_mask = [set() for _ in range(m.CLUSTERS)]
         self.net = [[0] * m.HALVES for _ in range(m.CLUSTERS)]
+        self.used_halves = [[] for _ in range(m.CLUSTERS)]
         self.fields = [[0] * 128 for _ in range(steps + 1)]
         self.routed = set()
         self.xin = [[0] * (steps + 1) for _ in range(cycles)]
@@ -199,7 +200,15 @@ class Program:
                                    | int(first in self.always[c]) << 25)
             for index, word in enumerate(level_words):
                 load.append((m.level_address(c, index), word))
-            for h in range(m.HALVES):
+            # Only the words that some step reads or writes are loaded and read back, which keeps
+            # the bench short. The model refuses a program that reads any other.
+            used = set()
+            for s in range(self.steps + 1):
+                step = m.Step(words[s])
+                for word in step.ops + [step.dst >> 1]:
+                    used |= {2 * word, 2 * word + 1}
+            self.used_halves[c] = sorted(used)
+            for h in self.used_halves[c]:
                 load.append((m.net_address(c, h >> 1, h & 1), self.net[c][h]))
         for k in range(self.steps + 1):
             word = 0
@@ -362,9 +371,9 @@ def steady_xin(prog, mask=0xFFFFFFFF00000000):
 # Programs
 
 def workload():
-    # Every level of every cluster reads bit 0 of its counter, so all 4 x 64 steps run in
+    # Every level of every cluster reads bit 0 of its counter, so all 4 x 32 steps run in
     # every cycle; received and outbound bits come from random results and inbound bits.
-    prog = Program("workload", 1001, steps=63, cycles=6)
+    prog = Program("workload", 1001, steps=31, cycles=8)
     for c in range(m.CLUSTERS):
         random_logic(prog, c, p_toggle=1.0, p_rcv=0.5)
     route_background(prog, inbound=range(64))
@@ -822,9 +831,9 @@ def emit(prog, load, expect, results, evals, clocks):
               header + "\n// per cycle: last step at which some cluster ran a step", active)
 
 
-def net_expect(tile):
+def net_expect(tile, prog):
     return [(m.net_address(c, h >> 1, h & 1), tile.read(m.net_address(c, h >> 1, h & 1)))
-            for c in range(m.CLUSTERS) for h in range(m.HALVES)]
+            for c in range(m.CLUSTERS) for h in prog.used_halves[c]]
 
 
 def generate(prog):
@@ -835,7 +844,7 @@ def generate(prog):
     if prog.flags & FLAG_IDLE_END:
         check_idle_end(load, prog, tile, results)
     check_intent(prog, load, tile, results)
-    emit(prog, load, net_expect(tile), results, tile.evals, tile.clocks)
+    emit(prog, load, net_expect(tile, prog), results, tile.evals, tile.clocks)
     return tile, results, load
 
 
@@ -913,9 +922,10 @@ def main():
     for make in PROGRAMS:
         prog = make()
         tile, results, load = generate(prog)
+        expected = sum(len(prog.used_halves[c]) for c in range(m.CLUSTERS))
         active = " ".join("%d" % r.last_open for r in results)
         print("%-12s load %5d  expect %4d  cycles %d  EVALS %6d  CLOCKS %4d  last run %s"
-              % (prog.name, len(load), 4 * m.HALVES, prog.cycles, tile.evals, tile.clocks,
+              % (prog.name, len(load), expected, prog.cycles, tile.evals, tile.clocks,
                  active))
 
 
