@@ -177,9 +177,9 @@ gate is closed.
      - what it does
    * - ``eval_rst_n``
      - 16 eval clocks
-     - Stops any emulated cycle, empties the step pipelines, clears ``CTRL``, the counters, the
-       change trackers, the load staging registers and the exchange registers, and sets the
-       full-evaluation flag. Memory contents are kept. The fabric side sees the reset at once and
+     - Stops any emulated cycle, empties the step pipelines, clears every control register
+       (``CTRL``, ``STEPS``, ``HOLDOFF``, ``ENDGUARD``), the counters, the change trackers, the
+       load staging registers and the exchange registers, and sets the full-evaluation flag. Memory contents are kept. The fabric side sees the reset at once and
        answers every transfer that needs the eval domain with ERROR until the reset has been
        released and synchronized.
    * - ``fabric_rst_n``
@@ -188,7 +188,8 @@ gate is closed.
        The eval domain keeps running. A transfer that had been handed to the eval domain is
        carried out there once, or not at all, and its response is lost. The first transfer after
        the reset waits, with ``ahb_hreadyout`` low, until the eval domain has finished any such
-       transfer.
+       transfer. The slave takes transfers from the third fabric clock after ``fabric_rst_n``
+       rises, once the reset synchronizer has released.
    * - both together
      - 16 eval clocks and 8 fabric clocks overlapping
      - Both of the above. No transfer is carried out.
@@ -485,7 +486,11 @@ did not gate is in its pipeline or in exchange flight, while it has not finished
 levels still to come, and while one of them has ``always`` set or a mask that meets a counted
 change bit. A change bit of half-word ``h`` counts for level ``l`` when ``h`` is below the
 destination of the cluster's latest write-back in this cycle or at or above ``first_dst`` of
-``l``. Every set change bit restarts the scan. The hold-off count is loaded with ``HOLDOFF`` at
+``l``. Every set change bit restarts the scan. The scan reads one level still to come in each clock
+in which the level memories are not fetching the next level (one clock per level) and step 0
+is not in its first stage, so with levels of several steps a quiet cycle's work falls a few
+clocks after the scan has passed every remaining level. With levels of one step each the scan
+gets no clock, and such a cycle does not end early. The hold-off count is loaded with ``HOLDOFF`` at
 every write-back of a step that some cluster did not gate, and counts down to zero each clock.
 The compiler sets ``HOLDOFF`` to cover a result's landing in the farthest tile that reads it, plus
 the 6 clocks from a landing write-back to ``cyc_idle`` falling in that tile.

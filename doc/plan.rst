@@ -209,3 +209,121 @@ through a synchronizer that asserts at once.
 The controller issues steps and broadcasts ``ctl_*`` to every partition with equal register depth,
 counts cycles, evaluations and clocks, and drives ``cyc_*``. The exchange port registers sit at the
 east edge. The trace ring passes ``ring_in`` through two flop stages to ``ring_out``.
+
+Sizes
+-----
+
+The lane count sets the size. Throughput is ``4 x LANES`` LUT4 evaluations a clock, and the
+required 64 a clock (51 G/s at 1.25 ns) needs 16 lanes, so ``LANES`` = 16. At 16 the schedule
+word (36 + 44 x 16 = 740 of 768 bits, plus ``rcv_en``), the net-store half-word and the exchange
+select (128 sources) are all full. Fewer lanes would come nearer the planned cell counts but
+miss the throughput, and more would need wider macros.
+
+Measured at the first synthesis (ORFS, slow corner, run p1 in runs/):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells
+     - of them ABC buffers
+     - placed cells (no taps)
+   * - ``ep_cluster``
+     - 20,500
+     - 29,818
+     - 3,498
+     - 28,916
+   * - ``ep_exchange``
+     - 20,900
+     - 32,640
+     - 4,991
+     - 30,798
+   * - ``ep_tile`` (own)
+     - 9,000
+     - 4,076
+     - 
+     - 6,701
+
+The planned sizes are corrected to these figures: a cluster is about 29,000 cells, the exchange
+about 31,000 and the top about 6,700 of its own once placed, so the tile holds about 154,000
+cells and 59 SRAMs. The exchange is larger than planned because its 128 select trees of 128:1
+come to about 16,000 two-input mux equivalents before ABC adds inverters and buffers. The top is
+smaller, because its logic is mostly the 1,024 ring flops and their inverters.
+
+Floorplan
+---------
+
+Utilization is standard cells (with taps, clock and repair buffers, no fill or decap) plus
+macros, over the core. A cluster has 11,475 um2 of macros and about 3,600 um2 of cells and taps
+once placed, so 46% needs a core of about 33,000 um2. The outline is 194 x 176.4 um, which places
+at about 45% and leaves about one point for the clock tree and the SRAM input hold buffers. The
+exchange has 9,831 um2 of macros and about 3,260 um2 of cells, so 44% needs about 29,700 um2. Its
+macros are 84 um tall, so the band is 90 um tall and 340 um wide.
+
+The tile stacks, from north to south, a north strip with ring stage 1, clusters 0 and 1 (R0), a
+channel, the exchange band with the hub west of it and the port registers east of it, a channel,
+clusters 2 and 3 (MX, so their exchange pins face north), and the south strip with ring stage 2.
+With 12 um channels and a vertical channel west of each cluster (their control pins face west),
+the outline is about 414 x 496 um, 1.2 times as tall as wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - reason
+   * - north strip
+     - 7.35 um
+     - one row of ring flops beside the ``ring_in`` pins
+   * - south strip
+     - 20.26 um
+     - ring stage 2, and 14 um of M4 and M6 tracks east of it for the revision B exit move
+   * - channels
+     - at most 12 um
+     - repeaters and the ``res``/``rcv`` buses; the ring crosses the partitions on M7 only
+   * - port strip
+     - 18 um
+     - rows under 14 um beside a macro get no taps
+
+Revision B moves the 512 exit pins a third of the width east. M5 and M7 run vertically, so the
+move must use M4 and M6, which give 36.5 tracks per um of strip height together: 512 bits need
+14 um. The south strip is therefore at least 20 um tall, and M4 and M6 are blocked for other top
+routes east of the stage 2 flops.
+
+Clock and scan
+--------------
+
+One eval tree runs from the west-edge pin through the hub to each partition's clock pin, the
+strips and the port registers. Each partition's own tree is built to a stated insertion delay and
+the top balances to it. The SRAM clock pins belong on the register tree. The flat targets are a
+skew of at most 100 ps and an insertion delay of at most 595 ps.
+
+Port budgets count from the mean clock arrival at the port registers, so insertion delay does
+not use up output time. Revision B's 690 ps exchange budgets leave 1250 - 690 - 38 = 522 ps for
+clock-to-output and the path from an ``xout`` register to its pin.
+
+Each partition has four scan chains, stitched by placement, and the top threads chain ``i``
+(``scan_in[i]`` to ``scan_out[i]``, ``i`` = 0 to 3) through its own eval flops and then through
+``u_cluster0`` to ``u_cluster3`` and ``u_exchange``. Chain 4 holds the fabric-clock flops, so no
+chain mixes clock domains. The reset synchronizers (asynchronous reset) and the trace ring's
+1,024 flops stay out of the chains. The ring is controlled and observed directly at
+``ring_in`` and ``ring_out``, and keeping it out lets it pass data in every mode.
+
+Partition port budgets
+----------------------
+
+Every partition port except clock, reset and scan meets a register just inside, so each port
+keeps 70% of the period (875 ps) outside the partition and the partition 337 ps for the flop,
+its wire to the pin and setup. A path from one partition to another then leaves at least 40% of
+the period (500 ps) to the channel. The synchronized reset fans out unregistered inside a
+partition, so it keeps 60% inside and leaves 500 ps outside. In shift mode every port keeps 70%
+of 10 ns outside.
+
+Power
+-----
+
+Static IR drop is at most 3% per rail for a cell, shared as 1% in each partition and 2% in the
+top, since the drops add. The partitions keep their supply pins on M6, and the top's mesh on M8
+and M9 joins them through M7. The stated macro powers (4.0 mW per 256x128, 2.5 mW per 128x64,
+3.0 mW per 64x256 and 0.8 mW per 64x28) are used for the IR analysis.

@@ -6,10 +6,12 @@ link_design $level
 
 # Outline
 # Macros take 11,475 um2 and placed cells with taps about 3,600 um2, so the core of
-# 33,370 um2 is at 45% after placement and near 46% once the clock tree and hold
-# buffers are in. South faces the exchange.
-set width 190.0
-set height 180.0
+# 33,410 um2 is at 45% after placement and near 46% once the clock tree and hold
+# buffers are in. The cluster is wider than tall so that the tile, two clusters
+# across and two high around the exchange, comes out 1.2 times as tall as wide.
+# Both sizes are whole sites and rows. South faces the exchange.
+set width 194.022
+set height 176.31
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \

@@ -2,7 +2,7 @@
 # Run one stage of the tile, or one corner of a partition's abstract, when the content
 # of its inputs has changed.
 # usage: run_stage.sh STAGE                   (STAGE: synth floorplan pdn place image)
-#        run_stage.sh abstract LEVEL CORNER   (CORNER: slow fast)
+#        run_stage.sh abstract LEVEL CORNER   (CORNER: slow typical fast)
 set -euo pipefail
 
 stage=$1
@@ -72,7 +72,7 @@ else
       outputs=("$BUILD_DIR/3_place.odb" "$BUILD_DIR/3_1_global_place.odb")
       ;;
     image)
-      inputs=("$BUILD_DIR/3_place.odb" flow/ep_tile/image.tcl flow/ep_tile/run_stage.sh $MACRO_LEFS)
+      inputs=("$BUILD_DIR/3_place.odb" flow/ep_tile/image.tcl flow/scripts/image.tcl flow/ep_tile/run_stage.sh $MACRO_LEFS)
       outputs=("$BUILD_DIR/3_place.png")
       ;;
     *)

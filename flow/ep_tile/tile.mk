@@ -21,6 +21,7 @@ define abstract_rules
 abstract-$(1): $(if $(filter 3_place,$(ABSTRACT_SOURCE)),place-$(1))
 	$(TILE_STAGE) abstract $(1) slow
 	$(TILE_STAGE) abstract $(1) fast
+	$(TILE_STAGE) abstract $(1) typical
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 

@@ -25,7 +25,7 @@ foreach lef $::env(MACRO_LEFS) {
 
 # One corner
 # Standard cells come ahead of the macros, so the SDC units are ps and fF.
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 define_corners $corner
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {

@@ -11,9 +11,14 @@ source $flow_dir/scripts/scan_stitch.tcl
 write_db $build/3_1_global_place.odb
 
 # Repair
+# buffer_ports and repair_design pass over nets that case analysis holds, and scan_en
+# reaches every scan flop and clock gate. Its functional value is lifted for them, so
+# the port gets one buffer and a tree behind it, and set again for timing repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max
 repair_timing -setup -setup_margin 10 -max_utilization 70 -repair_tns 100
 global_connect
