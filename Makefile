@@ -8,8 +8,11 @@ THREADS ?= 8
 export THREADS
 
 STAGE := flow/scripts/run_stage.sh
+FLOORPLAN_CHECK := openroad -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
+SHELL := /bin/bash
+COMMA := ,
 
-.PHONY: all ci-place $(foreach level,$(LEVELS),$(addsuffix -$(level),$(STAGES) check))
+.PHONY: all ci-place $(foreach level,$(LEVELS),$(addsuffix -$(level),$(STAGES) check check-floorplan))
 
 all: $(addprefix place-,$(LEVELS))
 
@@ -24,10 +27,101 @@ place-$(1): pdn-$(1)
 	$(STAGE) $(1) place
 check-$(1): place-$(1)
 	$(STAGE) $(1) check
+check-floorplan-$(1): place-$(1)
+	LEVEL=$(1) CHECK_DB=build/$(1)/3_place.odb $(FLOORPLAN_CHECK)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+include flow/ep_tile/tile.mk
 
 # Synthesis through placement of the cluster, then the sign-off preconditions:
 # every endpoint constrained, every SDC object found, macros legal, every supply
 # pin on the grid.
 ci-place: check-ep_cluster
+
+# Floorplan and scan targets of the placed top, on whatever database its flow has written
+.PHONY: check-floorplan-ep_tile check-floorplan-faults
+check-floorplan-ep_tile:
+	LEVEL=ep_tile CHECK_DB=build/ep_tile/3_place.odb $(FLOORPLAN_CHECK)
+
+# Each fault damages a copy of the placed cluster, and the check must fail on it
+# with a line of the rule that the fault's name begins with.
+FAULTS := $(basename $(notdir $(wildcard tests/cases/floorplan_faults/*.tcl)))
+FAULT_DIR := build/floorplan_faults
+
+.PHONY: $(addprefix fault-,$(FAULTS))
+check-floorplan-faults: check-floorplan-ep_cluster $(addprefix fault-,$(FAULTS))
+	@echo "floorplan check: all $(words $(FAULTS)) faults caught"
+
+$(addprefix fault-,$(FAULTS)): fault-%: place-ep_cluster
+	@mkdir -p $(FAULT_DIR)
+	@rm -f $(FAULT_DIR)/$*.odb
+	FAULT_SOURCE=build/ep_cluster/3_place.odb FAULT_DB=$(FAULT_DIR)/$*.odb \
+	  openroad -no_init -no_splash -exit tests/cases/floorplan_faults/$*.tcl > $(FAULT_DIR)/$*.fault.log 2>&1 \
+	  || { cat $(FAULT_DIR)/$*.fault.log; exit 1; }
+	@test -f $(FAULT_DIR)/$*.odb || { echo "fault $*: no damaged database written"; exit 1; }
+	@if LEVEL=ep_cluster CHECK_DB=$(FAULT_DIR)/$*.odb $(FLOORPLAN_CHECK) > $(FAULT_DIR)/$*.log 2>&1; then \
+	  echo "fault $*: the floorplan check passed the damaged database"; exit 1; fi
+	@grep "^FAIL $(firstword $(subst _, ,$*)):" $(FAULT_DIR)/$*.log \
+	  || { echo "fault $*: no $(firstword $(subst _, ,$*)) failure, see $(FAULT_DIR)/$*.log"; exit 1; }
+
+# Landing check
+# The parts run side by side, each logging to build/ci, with threads pinned for a
+# 15-core machine. The tile's mutants take most of the time, a few core-minutes for
+# each of some 50 simulated mutants, so they get most of the cores.
+CI_DIR := build/ci
+CI_PARTS := ci-model ci-tile-signoff ci-partition-signoff ci-cluster ci-exchange ci-tile
+CI_FLOW_THREADS := 3
+CI_MUTANT_JOBS := 8
+
+.PHONY: ci $(CI_PARTS) ci-cluster-early
+ci:
+	@mkdir -p $(CI_DIR)
+	@status=0; \
+	for part in $(CI_PARTS); do \
+	  ( start=$$(date +%s); \
+	    $(MAKE) --no-print-directory -j 3 -Otarget THREADS=$(CI_FLOW_THREADS) $$part > $(CI_DIR)/$$part.log 2>&1; \
+	    code=$$?; \
+	    echo "$$part: $$([ $$code = 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s"; \
+	    [ $$code = 0 ] || tail -n 30 $(CI_DIR)/$$part.log; \
+	    exit $$code ) & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	[ $$status = 0 ] && echo "ci: passed" || echo "ci: FAILED"; \
+	exit $$status
+
+# signoff exits 0 on PASS, OPEN and PARTIAL, and the verdict line is read as well.
+# usage: $(call signoff_run,ARGUMENTS,OUT)
+define signoff_run
+signoff run $(1) --out build/signoff/$(2) > $(CI_DIR)/$(2).txt 2>&1; code=$$?; cat $(CI_DIR)/$(2).txt; \
+  [ $$code = 0 ] && tail -n 1 $(CI_DIR)/$(2).txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) '
+endef
+
+# Reference model, and the bench programs regenerated into a scratch copy
+ci-model:
+	python3 model/test_model.py
+	rm -rf $(CI_DIR)/cases
+	mkdir -p $(CI_DIR)/cases/model $(CI_DIR)/cases/tests/cases
+	cp model/*.py $(CI_DIR)/cases/model/
+	python3 $(CI_DIR)/cases/model/gen_cases.py > $(CI_DIR)/cases/gen_cases.txt
+	diff -r -x floorplan_faults tests/cases $(CI_DIR)/cases/tests/cases
+
+ci-tile-signoff:
+	$(call signoff_run,signoff/ep_tile.toml -j $(CI_MUTANT_JOBS) --only lock$(COMMA)design$(COMMA)bench$(COMMA)mutants,ci_tile)
+
+ci-partition-signoff:
+	$(call signoff_run,signoff/ep_cluster.toml -j 1 --only lock$(COMMA)design$(COMMA)bench,ci_cluster)
+	$(call signoff_run,signoff/ep_exchange.toml -j 1 --only lock$(COMMA)design$(COMMA)bench,ci_exchange)
+
+# Cluster through global placement with its checks, its constraints and taps on the
+# placed database, and the floorplan check with its faults
+ci-cluster: ci-place ci-cluster-early check-floorplan-faults
+ci-cluster-early: place-ep_cluster
+	$(call signoff_run,signoff/ep_cluster.toml -j 1 --early build/ep_cluster/3_place.odb,ci_cluster_early)
+
+# Synthesis of the exchange and the top, each with its constraints on the netlist
+ci-exchange: synth-ep_exchange
+	$(call signoff_run,signoff/ep_exchange.toml -j 1 --early build/ep_exchange/1_synth.v,ci_exchange_early)
+
+ci-tile: synth-ep_tile
+	$(call signoff_run,signoff/ep_tile.toml -j 1 --early build/ep_tile/1_synth.v,ci_tile_early)

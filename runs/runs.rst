@@ -1,0 +1,81 @@
+Runs
+====
+
+One row per run that reached a stage. Figures are from the slow corner (SS libraries, 0.63 V,
+100 C, the SRAMs' typical views derated) with placement parasitics unless the stage says
+otherwise. The SRAM timing rests on typical-only views, so every slack here is an estimate.
+Hold is read at the fast corner with ideal clocks before the clock tree, so it is not judged yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+   * - p1-cluster
+     - 9f553f1
+     - ep_cluster
+     - detailed placement
+     - +43.7
+     - 0
+     - -7.9
+     - not routed
+     - not routed
+     - 45.2% of 33,367 um2
+   * - p1-exchange-750
+     - 9f553f1 (750 ps port budget)
+     - ep_exchange
+     - detailed placement
+     - +1.2
+     - 0
+     - -5.7
+     - not routed
+     - not routed
+     - 49% of 27,540 um2 (306 x 90 um)
+   * - p1-exchange
+     - 9f553f1
+     - ep_exchange
+     - detailed placement
+     - +9.0
+     - 0
+     - -5.2
+     - not routed
+     - not routed
+     - 44.2% of 29,644 um2
+   * - p2-cluster
+     - 2439307
+     - ep_cluster
+     - detailed placement
+     - +58.1
+     - 0
+     - -8.3
+     - not routed
+     - not routed
+     - 45.2% of 33,413 um2 (194.0 x 176.3 um)
+   * - p2-exchange
+     - 2439307
+     - ep_exchange
+     - detailed placement
+     - +9.0
+     - 0
+     - -5.2
+     - not routed
+     - not routed
+     - 44.2% of 29,644 um2
+   * - p2-tile
+     - 2439307
+     - ep_tile
+     - detailed placement
+     - +171.4
+     - 0
+     - -5.2
+     - not routed
+     - not routed
+     - 414.2 x 496.3 um, 6,687 cells of its own

@@ -1,0 +1,60 @@
+# altamura-ep
+
+altamura-ep is the emulation processor tile of a hardware emulator's processor ASIC, in ASAP7 at
+800 MHz. A compiler levelizes the user's netlist into steps of LUT4 evaluations. Four evaluation
+clusters (`ep_cluster`, one hardened partition placed four times) each run one step per clock,
+16 LUT4s a step, against a schedule held in SRAM, and the exchange partition (`ep_exchange`)
+moves result bits between the clusters and to the neighbouring tiles. The top (`ep_tile`) holds
+the AHB-Lite slave that loads every memory, the emulated-cycle controller, the exchange port
+registers and the trace ring's two flop stages. The tile holds 59 SRAMs.
+
+![placed tile](runs/p2-tile-place.png)
+
+The placed tile (run p2): clusters 0 and 1 north of the exchange band, clusters 2 and 3 south of
+it (mirrored), the hub west of the band, ring stage 1 and stage 2 in the north and south strips.
+
+## Targets and results
+
+Revision A is at its first full placement. Nothing is routed yet, so no level is signed off.
+Figures come from commit 2439307 unless a row says otherwise; timing is at the slow corner with
+placement parasitics and rests on the SRAMs' typical-only views (estimates).
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| throughput | 64 LUT4 evaluations a clock (51 G/s) | 64.0 a clock, 51.2 G/s | bench `+test=workload` |
+| eval clock | 1.25 ns at SS with OCV, 38 ps uncertainty | placed WNS: cluster +58.1 ps, exchange +9.0 ps, tile +171.4 ps (TNS 0) | p2 |
+| hold | 8 ps uncertainty, checked at FF | not judged before the clock tree | |
+| utilization | cluster 46%, exchange 44% (within 2 points) | cluster 45.2%, exchange 44.2% after placement, before the clock tree | p2 |
+| outline | height about 1.2 times width | 414.2 x 496.3 um, 1.198 | p2 |
+| plain channels | at most 12 um | 11.8 to 12.0 um | p2 |
+| south strip | at least 20 um | 20.26 um | p2 |
+| SLVT share | at most 28% at every level | cluster 13.8%, exchange 0.03%, tile 3.7% | p2 |
+| cells | cluster 20,500, exchange 20,900, top 9,000 (estimates) | 29,818, 32,640, 4,076 after synthesis | p1 |
+| exchange latency | at most 6 clocks | 5 clocks | bench `+test=exchange` |
+| ring | exactly two flop stages | two stages, checked every clock of every bench run | bench |
+| skew, insertion delay | at most 100 ps, 595 ps | not built yet | |
+| static IR drop | at most 3% per rail | not run yet | |
+| port budgets | exchange 0.5 ns, ring 0.625, AHB 1.125, cycle control 0.625 | constrained (early check passes); slack not judged flat yet | CI |
+
+## Status
+
+Open: clock trees, routing, GDS and every sign-off check after placement (slack with extracted
+parasitics, DRC, LVS, power, IR), coverage, the scan shift simulation, flat timing, revision B.
+Closed: the bench passes every run on the RTL; the early constraint check passes on every
+level; every level is placed on its designed floorplan.
+
+## Using it
+
+The project needs the `signoff` command (the sign-off tool installed on this machine), OpenROAD,
+Yosys, Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts in `$FLOW_HOME`, with the
+ASAP7 platform. Make `build/` a link to a scratch folder (it is not committed).
+
+| command | what it does |
+|---|---|
+| `make ci` | the landing checks (the test command): model self-test, bench, mutants, the cluster through placement with its checks, synthesis and the early constraint check of every level, the floorplan check and its fault cases |
+| `make place-ep_cluster`, `make place-ep_exchange`, `make place-ep_tile` | one level through placement; each stage reruns only when its inputs' content changed |
+| `signoff run signoff/ep_tile.toml` | the sign-off of a level (also `ep_cluster`, `ep_exchange`) |
+
+The specification is in `doc/interface.rst` (ports, registers, behaviour) and `doc/plan.rst`
+(partitions, floorplan, clocking, budgets); the review of the plan is `doc/design_review.rst`.
+Runs are recorded in `runs/`.
