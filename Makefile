@@ -12,7 +12,7 @@ FLOORPLAN_CHECK := openroad -no_init -no_splash -exit flow/scripts/check_floorpl
 SHELL := /bin/bash
 COMMA := ,
 
-.PHONY: all ci-place $(foreach level,$(LEVELS),$(addsuffix -$(level),$(STAGES) check check-floorplan))
+.PHONY: all ci-place $(foreach level,$(LEVELS),$(addsuffix -$(level),$(STAGES) cts groute check check-floorplan))
 
 all: $(addprefix place-,$(LEVELS))
 
@@ -25,6 +25,10 @@ pdn-$(1): floorplan-$(1)
 	$(STAGE) $(1) pdn
 place-$(1): pdn-$(1)
 	$(STAGE) $(1) place
+cts-$(1): place-$(1)
+	$(STAGE) $(1) cts
+groute-$(1): cts-$(1)
+	$(STAGE) $(1) groute
 check-$(1): place-$(1)
 	$(STAGE) $(1) check
 check-floorplan-$(1): place-$(1)

@@ -256,7 +256,7 @@ Floorplan
 
 Utilization is standard cells (with taps, clock and repair buffers, no fill or decap) plus
 macros, over the core. A cluster has 11,475 um2 of macros and about 3,600 um2 of cells and taps
-once placed, so 46% needs a core of about 33,000 um2. The outline is 194 x 176.4 um, which places
+once placed, so 46% needs a core of about 33,000 um2. The outline is 194.0 x 176.3 um (core 33,413 um2), which places
 at about 45% and leaves about one point for the clock tree and the SRAM input hold buffers. The
 exchange has 9,831 um2 of macros and about 3,260 um2 of cells, so 44% needs about 29,700 um2. Its
 macros are 84 um tall, so the band is 90 um tall and 340 um wide.

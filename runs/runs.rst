@@ -79,3 +79,23 @@ Hold is read at the fast corner with ideal clocks before the clock tree, so it i
      - not routed
      - not routed
      - 414.2 x 496.3 um, 6,687 cells of its own
+   * - c1-cluster-cts
+     - (this record's commit)
+     - ep_cluster
+     - clock tree
+     - +12.7
+     - 0
+     - +13.0
+     - not routed
+     - not routed
+     - 46.1%, 2,730 hold buffers
+   * - c1-cluster-grt
+     - (this record's commit)
+     - ep_cluster
+     - global route
+     - +5.9
+     - 0
+     - -11.6 (7 endpoints)
+     - 0
+     - not routed
+     - 46.1%

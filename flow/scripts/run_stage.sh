@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Run one stage of one partition when the content of its inputs has changed.
-# usage: run_stage.sh LEVEL STAGE   (STAGE: synth floorplan pdn place check)
+# usage: run_stage.sh LEVEL STAGE   (STAGE: synth floorplan pdn place cts groute check)
 set -euo pipefail
 
 level=$1
@@ -50,6 +50,14 @@ case $stage in
     inputs=("$BUILD_DIR/2_pdn.odb" "$SDC_FILE" "$CLOCK_SDC_FILE" "${scripts[@]}" flow/scripts/place.tcl
             flow/scripts/scan_stitch.tcl)
     outputs=("$BUILD_DIR/3_place.odb" "$BUILD_DIR/3_1_global_place.odb")
+    ;;
+  cts)
+    inputs=("$BUILD_DIR/3_place.odb" "$SDC_FILE" "$CLOCK_SDC_FILE" "${scripts[@]}" flow/scripts/cts.tcl)
+    outputs=("$BUILD_DIR/4_cts.odb")
+    ;;
+  groute)
+    inputs=("$BUILD_DIR/4_cts.odb" "$SDC_FILE" "$CLOCK_SDC_FILE" "${scripts[@]}" flow/scripts/groute.tcl)
+    outputs=("$BUILD_DIR/5_1_grt.odb")
     ;;
   check)
     inputs=("$BUILD_DIR/3_place.odb" "$SDC_FILE" "$CLOCK_SDC_FILE" "${scripts[@]}"
