@@ -197,6 +197,9 @@ gate is closed.
 The 16 eval clocks cover the two synchronizer stages, one register stage at each partition edge
 and the clock gates, with margin.
 
+In test mode (``test_mode`` = 1) the synchronizers are bypassed and each reset pin acts on its
+logic directly, so the logic behind it is reset at its next clock edge and released at once.
+
 AHB-Lite slave
 --------------
 

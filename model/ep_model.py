@@ -105,6 +105,7 @@ class CycleResult:
     def __init__(self, steps):
         self.last_step = steps
         self.last_open = -1
+        self.last_change = -1
         self.xout = [0] * (steps + 1)
         self.open = []
         self.full = False
@@ -413,6 +414,7 @@ class Tile:
                 bit = 1 << step.dst
                 if new != old:
                     self.tracker[c] |= bit
+                    result.last_change = s
                 else:
                     self.tracker[c] &= ~bit
 

@@ -16,6 +16,7 @@ CONSTANTS = list(range(16))
 
 FLAG_END_REQUESTS = 1
 FLAG_IDLE_END = 2
+FLAG_INBOUND_HOLD = 4
 
 
 def truth(function):
@@ -488,27 +489,6 @@ def endreq():
     return prog
 
 
-def quiet():
-    # Each cluster holds one feedback pair: D (step 24) takes a new value in the full cycle,
-    # F (step 1, level 0) copies it in cycle 1, and the levels downstream of F follow. From
-    # cycle 2 on nothing runs, so the testbench may end those cycles as soon as cyc_idle rises.
-    prog = Program("quiet", 1006, steps=31, cycles=5, flags=FLAG_IDLE_END)
-    rng = prog.rng
-    late = 24
-    for c in range(m.CLUSTERS):
-        d = prog.allocate(c)
-        prog.randomize_net(c)
-        starts = long_starts(rng, prog.steps)
-        prog.levels(c, starts)
-        prog.put(c, 1, [lane(BUF, (d[late], i)) for i in range(16)])
-        prog.put(c, starts[1], [lane(XOR, (d[1], i), (CONSTANTS[c], i)) for i in range(16)])
-        prog.put(c, late, random_step(rng, CONSTANTS))
-        background(prog, c, p_rcv=0.3)
-    route_background(prog)
-    steady_xin(prog)
-    return prog
-
-
 HOLDOFF_STEP = 2
 HOLDOFF_READER = 20
 
@@ -635,11 +615,108 @@ def exchange():
 
 def reset():
     # Small random program with mixed gating, used around eval and fabric resets.
-    prog = Program("reset", 1010, steps=31, cycles=3)
+    prog = Program("reset", 1010, steps=15, cycles=3)
     for c in range(m.CLUSTERS):
         random_logic(prog, c, p_toggle=0.5, p_rcv=0.4)
     route_background(prog, inbound=range(64))
     random_xin(prog)
+    return prog
+
+
+def sensitive(rng):
+    """Truth table that flips with input 0, so every change of the read bit shows."""
+    rest = rng.getrandbits(8)
+    return truth(lambda a, b, c, d: a ^ ((rest >> (b | c << 1 | d << 2)) & 1))
+
+
+def quiet():
+    # Destinations run over the whole half-word range, 8s + r in step s, so each cluster meets
+    # every high and every low digit twice and always writes half-word 127. Levels 0 and 1 read
+    # constants only and are gated after the full-evaluation cycle, and steps 4 to 11 receive
+    # bits whose inbound sources change in some cycles. Every later level reads one input
+    # half-word written at least three steps before it, so its gate hangs on one change bit.
+    # The long levels at steps 24 and 28 read only the received bits of steps 4 and 5, which
+    # write the same half-words in every cluster, and in cycles 2, 5 and 10 nothing else
+    # changes, so the work-left scan alone must keep cyc_idle low until they run. A feedback pair
+    # sits around them: D (step 25) takes a new value in the full cycle only, and F (step 1)
+    # copies it in cycle 1. Cycles 3 and 7 change nothing, so the testbench may end them as soon
+    # as cyc_idle rises.
+    prog = Program("quiet", 1006, steps=31, cycles=12, flags=FLAG_IDLE_END | FLAG_INBOUND_HOLD)
+    rng = prog.rng
+    steps = prog.steps
+    receivers = list(range(4, 12))
+    low_seen = set()
+    high_seen = set()
+    for c in range(m.CLUSTERS):
+        offsets = []
+        for parity in range(2):
+            digits = list(range(8)) * 2
+            rng.shuffle(digits)
+            offsets.append(digits)
+        # every cluster writes 127 in step 15, and the same half-words in steps 4 and 5
+        for parity, index, digit in ((1, 7, 7), (0, 2, 5), (1, 2, 3)):
+            swap = offsets[parity].index(digit)
+            offsets[parity][swap], offsets[parity][index] = (offsets[parity][index],
+                                                             offsets[parity][swap])
+        r = [offsets[s & 1][s >> 1] for s in range(steps + 1)]
+        d = prog.allocate(c, [8 * s + r[s] for s in range(steps + 1)])
+        constants = [8 * s + (r[s] + 4) % 8 for s in range(16)]
+        prog.randomize_net(c)
+        prog.levels(c, [0, 4] + list(range(12, 24, 2)) + [24, 28])
+
+        for s in range(12):
+            if s != 1:
+                prog.put(c, s, random_step(rng, constants), rcv=s in receivers)
+        prog.put(c, 1, [lane(BUF, (d[25], i)) for i in range(16)])
+        prog.put(c, 25, random_step(rng, constants))
+
+        def reads(x, base):
+            lanes = []
+            constant = rng.choice(constants)
+            for i in range(16):
+                refs = [(x, base + i), (x, rng.randrange(32)),
+                        (constant, rng.randrange(32)), (x, rng.randrange(32))]
+                lanes.append((sensitive(rng), refs))
+            return lanes
+
+        chosen = set()
+
+        # inputs chosen so that the clusters together meet every low digit and many high ones
+        def pick(candidates):
+            rng.shuffle(candidates)
+            candidates.sort(key=lambda h: (h in chosen, h != 127, (h & 15) in low_seen,
+                                           (h >> 4) in high_seen))
+            chosen.add(candidates[0])
+            low_seen.add(candidates[0] & 15)
+            high_seen.add(candidates[0] >> 4)
+            return candidates[0]
+
+        for first in range(12, 24, 2):
+            x = pick([d[t] for t in range(6, first - 2)])
+            base = 16 if (d.index(x) in receivers) else 0
+            for s in (first, first + 1):
+                prog.put(c, s, reads(x, base))
+        # the long levels read steps 4 and 5 alone, far behind their landing
+        for first, last, source in ((24, 27, 4), (28, 31, 5)):
+            for s in range(first, last + 1):
+                if s != 25:
+                    prog.put(c, s, reads(d[source], 16))
+
+        for s in receivers:
+            for bit in range(16):
+                v = rng.randrange(128)
+                prog.receive(c, s, bit, ("res", v >> 4, v & 15) if v < 64 else ("in", v - 64))
+    route_background(prog, inbound=range(64))
+
+    # inbound words 0 to 7 feed the receivers and change in some cycles, the rest stay
+    row = [rng.getrandbits(64) for _ in range(steps + 1)]
+    changes = [list(range(8)), list(range(8)), [0], [], [2, 3, 4], [1], [5, 6, 7], [], [0, 1],
+               [2, 4, 6], [1], [3, 5, 7]]
+    for c in range(prog.cycles):
+        changed = changes[c]
+        for k in changed:
+            row[k] = rng.getrandbits(64)
+        prog.xin[c] = list(row)
     return prog
 
 
@@ -718,10 +795,13 @@ def check_idle_end(load, prog, reference_tile, reference):
     steps = prog.steps
     expected = snapshot(reference_tile)
 
+    # A received half that changes in a gated step must still be written, so the end waits
+    # for it as for an ungated step.
     def earliest(result):
-        if result.last_open < 0:
+        last = max(result.last_open, result.last_change)
+        if last < 0:
             return 1
-        return result.last_open + 4
+        return last + 4
 
     def compare(ends, label):
         tile, results = run(load, prog, ends)
@@ -773,7 +853,10 @@ def check_intent(prog, load, tile, results):
         ok = (snapshot(full) != snapshot(tile)
               and [r.last_step for r in results] == [23, 17, 23, 3, 20])
     elif name == "quiet":
-        ok = results[1].last_open >= 0 and all(r.last_open < 0 for r in results[2:])
+        ok = (all(1 in ran(results, 1, c) for c in range(m.CLUSTERS))
+              and all(results[c].last_open < 0 and results[c].last_change < 0 for c in (3, 7))
+              and all(ran(results, 2, x) == [24, 25, 26, 27] for x in range(m.CLUSTERS))
+              and all(ran(results, 5, x) == [28, 29, 30, 31] for x in range(m.CLUSTERS)))
     elif name == "holdoff":
         ok = ([ran(results, 1, c) for c in range(m.CLUSTERS)]
               == [span_steps(prog, 0, 0), span_steps(prog, 1, HOLDOFF_READER), [], []]
@@ -817,18 +900,23 @@ def emit(prog, load, expect, results, evals, clocks):
     write_hex(os.path.join(folder, "meta.hex"), header, meta)
     write_hex(os.path.join(folder, "load.hex"), header, pairs(load))
     write_hex(os.path.join(folder, "expect.hex"), header, pairs(expect))
-    xin, xout, end, active = [], [], [], []
+    xin, xout, end, active, opened = [], [], [], [], []
     for c, result in enumerate(results):
         for s in range(prog.steps + 1):
             xin += [prog.xin[c][s], prog.xin[c][s] >> 32]
             xout += [result.xout[s], result.xout[s] >> 32]
         end.append(m.MASK32 if prog.end[c] is None else prog.end[c])
-        active.append(m.MASK32 if result.last_open < 0 else result.last_open)
+        last = max(result.last_open, result.last_change)
+        active.append(m.MASK32 if last < 0 else last)
+        opened += [sum(1 << x for x in range(m.CLUSTERS) if result.open[s][x])
+                   if s < len(result.open) else 0 for s in range(prog.steps + 1)]
     write_hex(os.path.join(folder, "xin.hex"), header, xin)
     write_hex(os.path.join(folder, "xout.hex"), header, xout)
     write_hex(os.path.join(folder, "end.hex"), header, end)
     write_hex(os.path.join(folder, "active.hex"),
-              header + "\n// per cycle: last step at which some cluster ran a step", active)
+              header + "\n// per cycle: last step that ran or changed a half-word", active)
+    write_hex(os.path.join(folder, "open.hex"),
+              header + "\n// per cycle and step: clusters that did not gate the step", opened)
 
 
 def net_expect(tile, prog):
@@ -836,16 +924,88 @@ def net_expect(tile, prog):
             for c in range(m.CLUSTERS) for h in prog.used_halves[c]]
 
 
+def changed_units(load, before):
+    """The writes of load that change a memory word loaded by before, whole words only."""
+    old = dict(before)
+    units = {}
+    for address, data in load:
+        region, offset = address >> 16, address & 0xFFFF
+        if region == 0 or (m.NET_BASE <= offset < m.MASK_BASE and region <= 4):
+            key = address
+        elif m.MASK_BASE <= offset < m.LEVEL_BASE and region <= 4:
+            key = address & ~0x1F
+        elif m.LEVEL_BASE <= offset and region <= 4:
+            key = address
+        else:
+            key = address & ~0xF
+        units.setdefault(key, []).append((address, data))
+    kept = []
+    for key, writes in units.items():
+        net = (key >> 16) and m.NET_BASE <= (key & 0xFFFF) < m.MASK_BASE
+        if net or (key >> 16) == 0 or any(old.get(a) != d for a, d in writes):
+            kept += writes
+    return kept
+
+
+def renamed(prog, name, seed):
+    """prog with the net-store words of each cluster moved by an increasing map, into the upper
+    three quarters of the net store, where the other programs write little.
+
+    Gating, results and the order of destinations stay as they are, so only the half-words
+    change. The schedule differs in macro 0 alone (operands and destination), so the load
+    after prog is short.
+    """
+    copy = Program(name, seed, prog.steps, prog.cycles, prog.flags)
+    rng = copy.rng
+    for c in range(m.CLUSTERS):
+        used = sorted({h >> 1 for s in prog.lanes[c] for _, refs in prog.lanes[c][s]
+                       for h in [r[0] for r in refs if r is not None]}
+                      | {h >> 1 for h in prog.dst[c]})
+        target = sorted(rng.sample(range(m.NET_WORDS // 4, m.NET_WORDS), len(used)))
+        word = dict(zip(used, target))
+
+        def move(h):
+            return 2 * word[h >> 1] + (h & 1)
+
+        copy.dst[c] = [move(h) for h in prog.dst[c]]
+        copy.lanes[c] = {s: [(table, [None if r is None else (move(r[0]), r[1]) for r in refs])
+                             for table, refs in lanes] for s, lanes in prog.lanes[c].items()}
+        copy.rcv[c] = set(prog.rcv[c])
+        copy.starts[c] = list(prog.starts[c])
+        copy.always[c] = set(prog.always[c])
+        copy.empty_mask[c] = set(prog.empty_mask[c])
+        for h in range(m.HALVES):
+            if h >> 1 in word:
+                copy.net[c][move(h)] = prog.net[c][h]
+    copy.fields = [list(f) for f in prog.fields]
+    copy.routed = set(prog.routed)
+    copy.xin = [list(x) for x in prog.xin]
+    copy.end = list(prog.end)
+    copy.base = prog
+    return copy
+
+
 def generate(prog):
     load = prog.build()
     tile = load_tile(load)
     check_rules(tile, prog)
+    emitted = load
+    base = getattr(prog, "base", None)
+    if base is not None:
+        before = base.build()
+        emitted = changed_units(load, before)
+        load = before + emitted
+        shortcut = load_tile(load)
+        for c in range(m.CLUSTERS):
+            for s in range(prog.steps + 1):
+                if shortcut.schedule_word(c, s) != tile.schedule_word(c, s):
+                    raise ValueError("%s: short load differs" % prog.name)
     tile, results = run(load, prog, prog.end)
     if prog.flags & FLAG_IDLE_END:
         check_idle_end(load, prog, tile, results)
     check_intent(prog, load, tile, results)
-    emit(prog, load, net_expect(tile, prog), results, tile.evals, tile.clocks)
-    return tile, results, load
+    emit(prog, emitted, net_expect(tile, prog), results, tile.evals, tile.clocks)
+    return tile, results, emitted
 
 
 def loadback():
@@ -913,7 +1073,14 @@ def loadback():
     return tile, load, expect
 
 
-PROGRAMS = [workload, gating, first_cycle, endreq, quiet, holdoff, always, exchange, reset]
+def quiet_moved():
+    # The quiet program again, loaded after it, with every net-store word moved, so that its
+    # change bits fall on other half-words.
+    return renamed(quiet(), "quiet_moved", 1012)
+
+
+PROGRAMS = [workload, gating, first_cycle, endreq, quiet, quiet_moved, holdoff, always, exchange,
+            reset]
 
 
 def main():

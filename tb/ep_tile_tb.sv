@@ -53,6 +53,7 @@ module ep_tile_tb;
   logic [31:0] xout_image  [0:PORT_WORDS-1];
   logic [31:0] end_image   [0:CYCLE_SLOTS-1];
   logic [31:0] active_image[0:CYCLE_SLOTS-1];
+  logic [31:0] open_image  [0:PORT_WORDS/2-1];
 
   int          steps;
   int          holdoff;
@@ -549,6 +550,8 @@ module ep_tile_tb;
   int          eng_steps_seen;
   int          eng_run_clock;
   int          eng_refractory;
+  int          eng_hold_from;
+  int          eng_hold_to;
   logic [7:0]  eng_v1;
   logic [7:0]  eng_v2;
   bit          eng_f1;
@@ -588,6 +591,8 @@ module ep_tile_tb;
     eng_steps_seen = 0;
     eng_run_clock  = -1;
     eng_refractory = 0;
+    eng_hold_from  = 0;
+    eng_hold_to    = -1;
     eng_v1         = cyc_step;
     eng_v2         = cyc_step;
     eng_f1         = 1'b0;
@@ -671,6 +676,18 @@ module ep_tile_tb;
       fail($sformatf("cyc_idle high in the full-evaluation cycle at step %0d", s));
     else if (s <= 3 && eng_i2 !== 1'b0)
       fail($sformatf("cyc_idle high in the clock issuing step %0d of cycle %0d", s, eng_cycle));
+
+    // An ungated step keeps cyc_idle low from its EV stage until the hold-off count has run
+    // out, HOLDOFF clocks after its write-back.
+    if (eng_check && eng_i2 === 1'b1 && shown >= eng_hold_from && shown <= eng_hold_to)
+      fail($sformatf("cyc_idle high at step %0d of cycle %0d, within HOLDOFF of an ungated step",
+                     s, eng_cycle));
+    if (eng_cycle >= 0 && eng_cycle < cycles && s <= steps
+        && open_image[eng_cycle * (steps + 1) + s] != 0) begin
+      if (eng_hold_to < shown)
+        eng_hold_from = shown + 3;
+      eng_hold_to = shown + holdoff + 4;
+    end
 
     if (eng_cycle >= 0 && eng_cycle < cycles && s <= steps) begin
       index = eng_cycle * (steps + 1) + s + 1;
@@ -873,6 +890,10 @@ module ep_tile_tb;
         if (end_image[cycles - 1] === SENTINEL)
           fail($sformatf("%s/end.hex shorter than %0d words", dir, cycles));
       end
+      open_image[cycles * (steps + 1) - 1] = SENTINEL;
+      $readmemh({dir, "/open.hex"}, open_image);
+      if (open_image[cycles * (steps + 1) - 1] === SENTINEL)
+        fail($sformatf("%s/open.hex shorter than %0d words", dir, cycles * (steps + 1)));
       if (flags[1]) begin
         active_image[cycles - 1] = SENTINEL;
         $readmemh({dir, "/active.hex"}, active_image);
@@ -903,6 +924,14 @@ module ep_tile_tb;
           for (int x = land; x < land + holdoff && x < 512; x++)
             far_low[c][x] = 1'b1;
         end
+        // a changed inbound word comes from an ungated step four clocks earlier in the
+        // sending tile, whose hold-off covers its landing here
+        now_word = {xin_image[2 * (c * (steps + 1) + s) + 1], xin_image[2 * (c * (steps + 1) + s)]};
+        previous = {xin_image[2 * ((c - 1) * (steps + 1) + s) + 1],
+                    xin_image[2 * ((c - 1) * (steps + 1) + s)]};
+        if (flags[2] && now_word != previous)
+          for (int x = (s >= 4) ? s - 4 : 0; x < s + 6 + holdoff && x < 512; x++)
+            far_low[c][x] = 1'b1;
       end
   endtask
 
@@ -1005,6 +1034,8 @@ module ep_tile_tb;
     logic [31:0] data;
     bit          error;
     int          budget;
+    bit          halted_seen;
+    bit          accepted;
     write_ok(REG_CTRL, 32'h0);
     wait_halted("before the load");
     load_program(net_only);
@@ -1018,6 +1049,30 @@ module ep_tile_tb;
     engine_start(cycles, mode, 1'b1);
     budget = (cycles + 2) * (steps + 64) + 400;
     if (traffic == 0) begin
+      wait_engine(budget, program_name);
+    end else if (traffic == 4) begin
+      // ENABLE cleared in the last cycle: memory reads are refused until STATUS.HALTED
+      // reads 1, and answered from then on
+      while (!eng_done && eng_cycle < cycles - 1)
+        @(posedge eval_clk);
+      write_ok(REG_CTRL, 32'h0);
+      halted_seen = 1'b0;
+      accepted    = 1'b0;
+      for (int i = 0; i < 40 && !(halted_seen && accepted); i++) begin
+        ahb_access(20'h3_6000 + 20'(8 * test_range(0, 127)), 1'b0, '0, data, error);
+        if (error && halted_seen)
+          fail("memory read refused after STATUS.HALTED read 1");
+        accepted = accepted | ~error;
+        ahb_access(REG_STATUS, 1'b0, '0, status, error);
+        if (error)
+          fail("STATUS read after clearing ENABLE answered ERROR");
+        else if (status[0])
+          halted_seen = 1'b1;
+        else if (accepted)
+          fail("memory read answered OKAY while STATUS.HALTED is 0");
+      end
+      if (!halted_seen || !accepted)
+        fail("no memory read answered OKAY after clearing ENABLE");
       wait_engine(budget, program_name);
     end else begin
       // register reads during the run, and memory reads that must be refused
@@ -1307,7 +1362,7 @@ module ep_tile_tb;
     $display("%s: last step of each cycle:%s", label, line);
   endtask
 
-  task automatic test_program();
+  task automatic test_program(input bit first);
     int mode;
     int worst;
     int latency;
@@ -1315,7 +1370,7 @@ module ep_tile_tb;
     logic [31:0] evals;
     logic [31:0] clocks;
     mode = flags[1] ? MODE_IDLE : flags[0] ? MODE_ENDS : MODE_PLAIN;
-    eng_far = (test == "holdoff");
+    eng_far = (program_name == "holdoff" || flags[2]);
     if (eng_far)
       build_far_model();
     // a request in the full-evaluation cycle, and one below ENDGUARD, must change nothing
@@ -1331,9 +1386,10 @@ module ep_tile_tb;
     // the bench answers cyc_idle within one clock, which is its round trip
     if (mode == MODE_IDLE)
       eng_guard = 1;
-    check_power_up_values();
-    run_program(mode, 1'b0, (test == "workload") ? 2 : 0);
-    report_cycles(test);
+    if (first)
+      check_power_up_values();
+    run_program(mode, 1'b0, (test == "workload") ? 2 : flags[2] ? 4 : 0);
+    report_cycles(program_name);
 
     if (test == "workload") begin
       read_ok(REG_EVALS, evals);
@@ -1354,7 +1410,7 @@ module ep_tile_tb;
 
     for (int c = 1; c < cycles; c++)
       if (eng_cycle_last[c - 1] < steps)
-        $display("FIGURE %s_restart_gap_cycle%0d_clocks %0d", test, c, eng_gap[c]);
+        $display("FIGURE %s_restart_gap_cycle%0d_clocks %0d", program_name, c, eng_gap[c]);
 
     if (mode == MODE_IDLE) begin
       worst = 0;
@@ -1371,8 +1427,8 @@ module ep_tile_tb;
         end
       end
       for (int c = 1; c < cycles; c++)
-        $display("FIGURE %s_cycle%0d_last_step %0d", test, c, eng_cycle_last[c]);
-      if (test == "quiet")
+        $display("FIGURE %s_cycle%0d_last_step %0d", program_name, c, eng_cycle_last[c]);
+      if (program_name == "quiet")
         $display("FIGURE quiet_cycle_last_step_max %0d", worst);
     end
 
@@ -1639,6 +1695,63 @@ module ep_tile_tb;
     read_check(word + 12, 32'h4444_4444, '1, {what, ": last chunk"});
   endtask
 
+  // Test mode bypasses the reset synchronizers: each pin acts on its logic directly
+  task automatic test_mode_resets();
+    int          tag;
+    int          guard;
+    logic [19:0] word;
+    clear_of_edges();
+    test_mode = 1'b1;
+
+    // fabric reset ends a stretched data phase at the next fabric edges
+    @(posedge fabric_clk);
+    ahb_issue(REG_STATUS, 1'b0, '0, 3'b010, 1'b1, 1'b1, tag);
+    guard = 0;
+    while (ahb_hreadyout !== 1'b0 && guard < 40) begin
+      @(posedge fabric_clk);
+      guard = guard + 1;
+    end
+    #(fabric_period * 0.3);
+    clear_of_edges();
+    fabric_rst_n = 1'b0;
+    repeat (2) @(posedge fabric_clk);
+    #0.1;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("test mode: hreadyout %b hresp %b two fabric clocks into a fabric reset",
+                     ahb_hreadyout, ahb_hresp));
+    repeat (6) @(posedge fabric_clk);
+    #(fabric_period * 0.4);
+    clear_of_edges();
+    fabric_rst_n = 1'b1;
+    read_check(REG_STEPS, 32'h5A, 32'hFF, "test mode: STEPS kept through a fabric reset");
+
+    // eval reset: the fabric side refuses at once, and staged chunks are lost everywhere
+    for (int region = 1; region <= 5; region++) begin
+      word = 20'(region << 16) + 20'(16'h1000 * (region - 1) + 16 * 251);
+      for (int q = 0; q < 3; q++)
+        write_ok(word + 20'(4 * q), 32'h0101_0101 * (q + 1));
+    end
+    clear_of_edges();
+    eval_rst_n = 1'b0;
+    repeat (4) @(posedge eval_clk);
+    expect_error(REG_STATUS, 1'b0, 3'b010, "test mode: STATUS read in an eval reset");
+    repeat (16) @(posedge eval_clk);
+    #(eval_period * 0.3);
+    clear_of_edges();
+    eval_rst_n = 1'b1;
+    first_access(RESET_EVAL, 1'b1, 4'h5, "test mode eval reset");
+    check_eval_reset_values("test mode eval reset");
+    for (int region = 1; region <= 5; region++) begin
+      word = 20'(region << 16) + 20'(16'h1000 * (region - 1) + 16 * 251);
+      write_ok(word + 12, 32'h4444_4444);
+      for (int q = 0; q < 3; q++)
+        read_check(word + 20'(4 * q), 32'h0, '1,
+                   $sformatf("test mode: staged chunk %0d of region %0d", q, region));
+    end
+    clear_of_edges();
+    test_mode = 1'b0;
+  endtask
+
   function automatic string reset_name(input int kind);
     return (kind == RESET_EVAL) ? "eval reset" : (kind == RESET_FABRIC) ? "fabric reset"
                                                                           : "both resets";
@@ -1676,6 +1789,9 @@ module ep_tile_tb;
       fabric_reset_pulse(8);
       read_check(REG_STEPS, 32'h5A, 32'hFF, "STEPS kept through a fabric reset");
     end
+
+    if (low == RESET_EVAL && high == RESET_BOTH)
+      test_mode_resets();
 
     run_program(MODE_PLAIN, 1'b1, 0);
   endtask
@@ -1769,9 +1885,16 @@ module ep_tile_tb;
       test_resets(RESET_BOTH, RESET_BOTH);
     else if (test == "workload" || test == "gating" || test == "first_cycle" || test == "endreq"
              || test == "quiet" || test == "holdoff" || test == "always" || test == "exchange")
-      test_program();
+      test_program(1'b1);
     else
       fail($sformatf("unknown test %s", test));
+
+    // the quiet run goes on with the same program on moved net-store words, loaded over it
+    if (test == "quiet") begin
+      program_name = "quiet_moved";
+      read_program(program_name);
+      test_program(1'b0);
+    end
 
     repeat (8) @(posedge fabric_clk);
     finish_bench();
