@@ -21,7 +21,8 @@ placement parasitics and rests on the SRAMs' typical-only views (estimates).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 64 LUT4 evaluations a clock (51 G/s) | 64.0 a clock, 51.2 G/s | bench `+test=workload` |
+| lanes per cluster | planned 16, 12 to 24 accepted | 16 (`LANES`), the count the throughput needs | synthesis, p1 |
+| throughput | 64 LUT4 evaluations a clock (51 G/s) | 64.0 a clock, 51.2 G/s | bench `+test=workload`, commit 438d88c |
 | eval clock | 1.25 ns at SS with OCV, 38 ps uncertainty | placed WNS: cluster +58.1 ps, exchange +9.0 ps, tile +171.4 ps (TNS 0) | p2 |
 | hold | 8 ps uncertainty, checked at FF | not judged before the clock tree | |
 | utilization | cluster 46%, exchange 44% (within 2 points) | cluster 45.2%, exchange 44.2% after placement, before the clock tree | p2 |
@@ -30,24 +31,42 @@ placement parasitics and rests on the SRAMs' typical-only views (estimates).
 | south strip | at least 20 um | 20.26 um | p2 |
 | SLVT share | at most 28% at every level | cluster 13.8%, exchange 0.03%, tile 3.7% | p2 |
 | cells | cluster 20,500, exchange 20,900, top 9,000 (estimates) | 29,818, 32,640, 4,076 after synthesis | p1 |
-| exchange latency | at most 6 clocks | 5 clocks | bench `+test=exchange` |
-| ring | exactly two flop stages | two stages, checked every clock of every bench run | bench |
-| skew, insertion delay | at most 100 ps, 595 ps | not built yet | |
+| exchange latency | at most 6 clocks | 5 clocks | bench `+test=exchange`, commit 438d88c |
+| ring | exactly two flop stages | two stages, checked every clock of every bench run | bench, commit 438d88c |
+| skew, insertion delay | at most 100 ps, 595 ps | cluster tree alone: 300 ps mean insertion, 70 ps spread (estimate); flat figures not measured | c1, commit d1061dc |
 | static IR drop | at most 3% per rail | not run yet | |
 | port budgets | exchange 0.5 ns, ring 0.625, AHB 1.125, cycle control 0.625 | constrained (early check passes); slack not judged flat yet | CI |
 
 ## Status
 
-Open: clock trees, routing, GDS and every sign-off check after placement (slack with extracted
-parasitics, DRC, LVS, power, IR), coverage, the scan shift simulation, flat timing, revision B.
-Closed: the bench passes every run on the RTL; the early constraint check passes on every
-level; every level is placed on its designed floorplan.
+Closed at this stage (revision A, trial netlist):
+- full-size RTL at 16 lanes, with its specification, reference model and review table;
+- the bench passes all ten runs on the RTL (`signoff run signoff/ep_tile.toml --only bench`);
+- every level is synthesized and placed on its designed floorplan with scan flops and clock
+  gates, and meets setup at the slow corner after placement (run p2);
+- the early constraint check (`signoff run ... --early`) passes on every level, and the
+  project's floorplan and scan check passes on every placed level.
+
+Open:
+- the mutation score of the bench (the first full draw caught 18 of 30 drawn mutants, against a
+  bar of 26; tests aimed at the survivors have been added since, see `signoff/pending`);
+- clock trees (tried on the cluster only, run c1: 300 ps mean insertion, 70 ps spread), hold,
+  routing, GDS, and every sign-off check after placement (slack with extracted parasitics,
+  DRC, LVS, power, IR drop), coverage, the scan shift simulation and flat timing;
+- revision B.
+
+The cell counts are above the plan's estimates (29,818, 32,640 and 4,076 after synthesis against
+20,500, 20,900 and 9,000); `doc/plan.rst` explains why and corrects the planned sizes. The landing
+check `make ci` takes about 45 minutes on 15 cores, most of it the mutation check, which is over
+the 20 minutes aimed at.
 
 ## Using it
 
 The project needs the `signoff` command (the sign-off tool installed on this machine), OpenROAD,
-Yosys, Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts in `$FLOW_HOME`, with the
-ASAP7 platform. Make `build/` a link to a scratch folder (it is not committed).
+Yosys, Verilator, KLayout, Python 3 and OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
+platform; ImageMagick scales the layout pictures. `build/` is a scratch folder (a link to a
+cache folder on a workstation, never committed). The test command is `make ci`, which
+`.ci/run` calls.
 
 | command | what it does |
 |---|---|
