@@ -116,7 +116,8 @@ case $stage in
   synth)
     # Port-only black boxes of the partitions, straight from their RTL
     yosys -q -l "$log" -p "read_verilog -lib $(setting "$config" PARTITION_RTL); write_verilog -blackboxes $generated" 2>> "$log"
-    orfs=(make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/$config" WORK_HOME="$BUILD_DIR/orfs"
+    # One job: ORFS runs the synthesis script once for each of its outputs under a parallel make
+    orfs=(make -j 1 -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/$config" WORK_HOME="$BUILD_DIR/orfs"
           SDC_FILE="$SDC_FILE" NUM_CORES="$THREADS")
     results=$BUILD_DIR/orfs/results/asap7/$LEVEL/base
     "${orfs[@]}" clean_synth >> "$log" 2>&1

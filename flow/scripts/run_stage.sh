@@ -100,7 +100,8 @@ echo "$level $stage: running, log in $log"
 start=$(date +%s)
 case $stage in
   synth)
-    orfs=(make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/$config" WORK_HOME="$BUILD_DIR/orfs"
+    # One job: ORFS runs the synthesis script once for each of its outputs under a parallel make
+    orfs=(make -j 1 -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/$config" WORK_HOME="$BUILD_DIR/orfs"
           SDC_FILE="$SDC_FILE" NUM_CORES="$THREADS")
     "${orfs[@]}" clean_synth > "$log" 2>&1
     /usr/bin/time -v "${orfs[@]}" synth >> "$log" 2>&1
