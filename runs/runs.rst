@@ -80,7 +80,7 @@ Hold is read at the fast corner with ideal clocks before the clock tree, so it i
      - not routed
      - 414.2 x 496.3 um, 6,687 cells of its own
    * - c1-cluster-cts
-     - (this record's commit)
+     - d1061dc
      - ep_cluster
      - clock tree
      - +12.7
@@ -90,7 +90,7 @@ Hold is read at the fast corner with ideal clocks before the clock tree, so it i
      - not routed
      - 46.1%, 2,730 hold buffers
    * - c1-cluster-grt
-     - (this record's commit)
+     - d1061dc
      - ep_cluster
      - global route
      - +5.9
@@ -99,3 +99,5 @@ Hold is read at the fast corner with ideal clocks before the clock tree, so it i
      - 0
      - not routed
      - 46.1%
+
+Other records: m1-mutants.rst (the bench's mutation check and the landing check's time).
