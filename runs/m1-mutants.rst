@@ -21,6 +21,8 @@ the programs reach (72, 127, 43) are caught by the new runs.
    FAIL  mutants      1 of 2 items passed, 1451 s
            fail all: 63.333 % (at least 85), 19 of 30 caught (0 others proved equivalent, 1 set aside)
 
+With the row in signoff/pending the check reads OPEN, and the landing check passes.
+
 .. list-table::
    :header-rows: 1
 
@@ -38,7 +40,7 @@ the programs reach (72, 127, 43) are caught by the new runs.
      - 1,451 s at 8 jobs
    * - landing check, empty build folder
      - 62 min
-     - 24 min
+     - 24 min, and 27 min at commit a39c553
 
 The tool's mutants fall on half-words and select values that the programs still do not reach.
 A model estimate finds that a change bit stuck at 0 alters the results for only 80 of the 256

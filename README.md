@@ -57,7 +57,7 @@ Open:
 
 The cell counts are above the plan's estimates (29,818, 32,640 and 4,076 after synthesis against
 20,500, 20,900 and 9,000); `doc/plan.rst` explains why and corrects the planned sizes. The landing
-check `make ci` took 24 minutes on 15 cores from an empty build folder, most of it the mutation
+check `make ci` took 24 to 27 minutes on 15 cores from an empty build folder, most of it the mutation
 check.
 
 ## Using it
