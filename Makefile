@@ -12,7 +12,7 @@ FLOORPLAN_CHECK := openroad -no_init -no_splash -exit flow/scripts/check_floorpl
 SHELL := /bin/bash
 COMMA := ,
 
-.PHONY: all ci-place $(foreach level,$(LEVELS),$(addsuffix -$(level),$(STAGES) cts groute check check-floorplan))
+.PHONY: all ci-place $(foreach level,$(LEVELS),$(addsuffix -$(level),$(STAGES) cts groute route final gds check check-floorplan))
 
 all: $(addprefix place-,$(LEVELS))
 
@@ -29,6 +29,12 @@ cts-$(1): place-$(1)
 	$(STAGE) $(1) cts
 groute-$(1): cts-$(1)
 	$(STAGE) $(1) groute
+route-$(1): groute-$(1)
+	$(STAGE) $(1) route
+final-$(1): route-$(1)
+	$(STAGE) $(1) final
+gds-$(1): final-$(1)
+	$(STAGE) $(1) gds
 check-$(1): place-$(1)
 	$(STAGE) $(1) check
 check-floorplan-$(1): place-$(1)
@@ -37,6 +43,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include flow/ep_tile/tile.mk
+include checks/phys.mk
 
 # Synthesis through placement of the cluster, then the sign-off preconditions:
 # every endpoint constrained, every SDC object found, macros legal, every supply
@@ -108,7 +115,7 @@ ci-model:
 	mkdir -p $(CI_DIR)/cases/model $(CI_DIR)/cases/tests/cases
 	cp model/*.py $(CI_DIR)/cases/model/
 	python3 $(CI_DIR)/cases/model/gen_cases.py > $(CI_DIR)/cases/gen_cases.txt
-	diff -r -x floorplan_faults tests/cases $(CI_DIR)/cases/tests/cases
+	diff -r -x '*_faults' tests/cases $(CI_DIR)/cases/tests/cases
 
 ci-tile-signoff:
 	$(call signoff_run,signoff/ep_tile.toml -j $(CI_MUTANT_JOBS) --only lock$(COMMA)design$(COMMA)bench$(COMMA)mutants,ci_tile)

@@ -24,3 +24,4 @@ PARTITIONS := ep_cluster ep_exchange
 export ADDITIONAL_LEFS = $(foreach level,$(PARTITIONS),$(REPO)/build/$(level)/$(level).lef)
 export TILE_SLOW_LIBS = $(foreach level,$(PARTITIONS),$(REPO)/build/$(level)/$(level)_slow.lib)
 export TILE_FAST_LIBS = $(foreach level,$(PARTITIONS),$(REPO)/build/$(level)/$(level)_fast.lib)
+export TILE_TYPICAL_LIBS = $(foreach level,$(PARTITIONS),$(REPO)/build/$(level)/$(level)_typical.lib)

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Run one stage of the tile, or one corner of a partition's abstract, when the content
 # of its inputs has changed.
-# usage: run_stage.sh STAGE                   (STAGE: synth floorplan pdn place image)
+# usage: run_stage.sh STAGE                   (STAGE: synth floorplan pdn place cts groute route final gds image)
 #        run_stage.sh abstract LEVEL CORNER   (CORNER: slow typical fast)
 set -euo pipefail
 
@@ -30,7 +30,11 @@ if [ "$stage" = abstract ]; then
   export SDC_FILE=$(setting "$config" SDC_FILE)
   export MACRO_LEFS=$(setting "$config" ADDITIONAL_LEFS)
   export MACRO_LIBS=$(setting "$config" ADDITIONAL_LIBS)
-  inputs=("$BUILD_DIR/$ABSTRACT_SOURCE.odb" "$SDC_FILE" flow/scripts/abstract.tcl flow/ep_tile/run_stage.sh)
+  # The tile's own view reads the partitions' views of the same corner.
+  if [ "$LEVEL" = ep_tile ]; then
+    export MACRO_LIBS=$(setting "$config" TILE_$(echo "$ABSTRACT_CORNER" | tr a-z A-Z)_LIBS)
+  fi
+  inputs=("$BUILD_DIR/$ABSTRACT_SOURCE.odb" "$SDC_FILE" flow/scripts/abstract.tcl flow/ep_tile/run_stage.sh $MACRO_LIBS)
   [ -f "$BUILD_DIR/$ABSTRACT_SOURCE.spef" ] && inputs+=("$BUILD_DIR/$ABSTRACT_SOURCE.spef")
   outputs=("$BUILD_DIR/${LEVEL}_$ABSTRACT_CORNER.lib")
   [ "$ABSTRACT_CORNER" = slow ] && outputs+=("$BUILD_DIR/$LEVEL.lef")
@@ -70,6 +74,28 @@ else
       inputs=("$BUILD_DIR/2_pdn.odb" "$SDC_FILE" "${scripts[@]}" "${views[@]}" flow/ep_tile/place.tcl
               flow/ep_tile/scan_stitch.tcl)
       outputs=("$BUILD_DIR/3_place.odb" "$BUILD_DIR/3_1_global_place.odb")
+      ;;
+    cts)
+      inputs=("$BUILD_DIR/3_place.odb" "$SDC_FILE" "${scripts[@]}" "${views[@]}" flow/ep_tile/cts.tcl)
+      outputs=("$BUILD_DIR/4_cts.odb")
+      ;;
+    groute)
+      inputs=("$BUILD_DIR/4_cts.odb" "$SDC_FILE" "${scripts[@]}" "${views[@]}" flow/ep_tile/groute.tcl)
+      outputs=("$BUILD_DIR/5_1_grt.odb")
+      ;;
+    route)
+      inputs=("$BUILD_DIR/5_1_grt.odb" "$SDC_FILE" "${scripts[@]}" "${views[@]}" flow/ep_tile/route.tcl)
+      outputs=("$BUILD_DIR/5_route.odb")
+      ;;
+    final)
+      inputs=("$BUILD_DIR/5_route.odb" "$SDC_FILE" "${scripts[@]}" "${views[@]}" flow/ep_tile/final.tcl)
+      outputs=("$BUILD_DIR/6_final.odb" "$BUILD_DIR/6_final.def" "$BUILD_DIR/6_final.v" "$BUILD_DIR/6_final.spef")
+      ;;
+    gds)
+      # The partitions' layouts are merged in, so the tile's GDS follows theirs.
+      partition_gds=$(for level in ep_cluster ep_exchange; do echo "${BUILD_ROOT:-$root/build}/$level/6_final.gds"; done)
+      inputs=("$BUILD_DIR/6_final.def" flow/scripts/gds.sh $partition_gds)
+      outputs=("$BUILD_DIR/6_final.gds")
       ;;
     image)
       inputs=("$BUILD_DIR/3_place.odb" flow/ep_tile/image.tcl flow/scripts/image.tcl flow/ep_tile/run_stage.sh $MACRO_LEFS)
@@ -124,6 +150,10 @@ case $stage in
     taskset -c "$CPUS" /usr/bin/time -v "${orfs[@]}" "$results/1_2_yosys.v" >> "$log" 2>&1
     cp "$results/1_2_yosys.v" "$BUILD_DIR/1_synth.v"
     cp "$BUILD_DIR/orfs/reports/asap7/$LEVEL/base/synth_stat.txt" "$BUILD_DIR/reports/synth_stat.txt"
+    ;;
+  gds)
+    taskset -c "$CPUS" flow/scripts/gds.sh "$BUILD_DIR" "$LEVEL" $partition_gds > "$log" 2>&1 \
+      || { tail -n 20 "$log" >&2; exit 1; }
     ;;
   image)
     QT_QPA_PLATFORM=offscreen taskset -c "$CPUS" /usr/bin/time -v openroad -no_init -no_splash -exit \

@@ -20,6 +20,21 @@ set_global_routing_layer_adjustment M4-M6 0.2
 # Route
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# Repair on global route parasitics
+# Routed wires are longer than the placement estimate, most of all to the memories' pins
+# on their west edges, so setup and hold are repaired again before detailed routing.
+estimate_parasitics -global_routing
+report_slack slow
+report_slack fast
+repair_design
+repair_timing -setup -setup_margin 5 -max_utilization 70 -repair_tns 100
+repair_timing -hold -hold_margin 15 -max_utilization 70
+global_connect
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 write_db $build/5_1_grt.odb
 
 # Timing on global route parasitics

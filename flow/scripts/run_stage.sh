@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Run one stage of one partition when the content of its inputs has changed.
-# usage: run_stage.sh LEVEL STAGE   (STAGE: synth floorplan pdn place cts groute check)
+# usage: run_stage.sh LEVEL STAGE   (STAGE: synth floorplan pdn place cts groute route final gds check)
 set -euo pipefail
 
 level=$1
@@ -59,6 +59,18 @@ case $stage in
     inputs=("$BUILD_DIR/4_cts.odb" "$SDC_FILE" "$CLOCK_SDC_FILE" "${scripts[@]}" flow/scripts/groute.tcl)
     outputs=("$BUILD_DIR/5_1_grt.odb")
     ;;
+  route)
+    inputs=("$BUILD_DIR/5_1_grt.odb" "$SDC_FILE" "$CLOCK_SDC_FILE" "${scripts[@]}" flow/scripts/route.tcl)
+    outputs=("$BUILD_DIR/5_route.odb")
+    ;;
+  final)
+    inputs=("$BUILD_DIR/5_route.odb" "$SDC_FILE" "$CLOCK_SDC_FILE" "${scripts[@]}" flow/scripts/final.tcl)
+    outputs=("$BUILD_DIR/6_final.odb" "$BUILD_DIR/6_final.def" "$BUILD_DIR/6_final.v" "$BUILD_DIR/6_final.spef")
+    ;;
+  gds)
+    inputs=("$BUILD_DIR/6_final.def" flow/scripts/gds.sh)
+    outputs=("$BUILD_DIR/6_final.gds")
+    ;;
   check)
     inputs=("$BUILD_DIR/3_place.odb" "$SDC_FILE" "$CLOCK_SDC_FILE" "${scripts[@]}"
             flow/scripts/check.tcl)
@@ -70,6 +82,13 @@ case $stage in
     exit 1
     ;;
 esac
+
+# A level's own script for a stage counts, with the shared scripts that it sources.
+if [ -f "flow/$level/$stage.tcl" ]; then
+  for file in "flow/$level/$stage.tcl" $(grep -o 'scripts/[a-z_]*\.tcl' "flow/$level/$stage.tcl" | sort -u | sed 's#^#flow/#'); do
+    [[ " ${inputs[*]} " == *" $file "* ]] || inputs+=("$file")
+  done
+fi
 
 # A missing input fails the stage; it is never skipped.
 for file in "${inputs[@]}"; do
@@ -107,6 +126,9 @@ case $stage in
     /usr/bin/time -v "${orfs[@]}" synth >> "$log" 2>&1
     cp "$orfs_results/1_2_yosys.v" "$BUILD_DIR/1_synth.v"
     cp "$BUILD_DIR/orfs/reports/asap7/$level/base/synth_stat.txt" "$BUILD_DIR/reports/synth_stat.txt"
+    ;;
+  gds)
+    flow/scripts/gds.sh "$BUILD_DIR" "$level" > "$log" 2>&1 || { tail -n 20 "$log" >&2; exit 1; }
     ;;
   check)
     : > "$log"
