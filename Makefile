@@ -44,6 +44,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include flow/ep_tile/tile.mk
 include checks/phys.mk
+include checks/sim.mk
 
 # Synthesis through placement of the cluster, then the sign-off preconditions:
 # every endpoint constrained, every SDC object found, macros legal, every supply
@@ -75,6 +76,29 @@ $(addprefix fault-,$(FAULTS)): fault-%: place-ep_cluster
 	  echo "fault $*: the floorplan check passed the damaged database"; exit 1; fi
 	@grep "^FAIL $(firstword $(subst _, ,$*)):" $(FAULT_DIR)/$*.log \
 	  || { echo "fault $*: no $(firstword $(subst _, ,$*)) failure, see $(FAULT_DIR)/$*.log"; exit 1; }
+
+# Sign-off of every level from the routed databases, then the project's own checks
+# Each level's run goes to build/signoff/LEVEL, where the tile's run finds the partitions'.
+# Every part runs, and the target fails at the end if any part failed.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LEVELS := ep_cluster ep_exchange ep_tile
+OWN_CHECKS := check-floorplan-ep_cluster check-floorplan-ep_exchange check-floorplan-ep_tile \
+  check-floorplan-faults check-phys check-phys-faults check-scan-ep_cluster check-scan-ep_exchange \
+  check-scan-ep_tile check-scan-faults check-reset-x check-reset-faults
+
+.PHONY: signoff own-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
+signoff: handoff
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	[ $$status = 0 ] && echo "make signoff: every level and own check passed" || echo "make signoff: FAILED"; \
+	exit $$status
+
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS) > build/signoff_$*.txt 2>&1; \
+	  code=$$?; tail -n 40 build/signoff_$*.txt; exit $$code
+
+own-checks: $(OWN_CHECKS)
 
 # Landing check
 # The parts run side by side, each logging to build/ci, with threads pinned for a
@@ -116,6 +140,7 @@ ci-model:
 	cp model/*.py $(CI_DIR)/cases/model/
 	python3 $(CI_DIR)/cases/model/gen_cases.py > $(CI_DIR)/cases/gen_cases.txt
 	diff -r -x '*_faults' tests/cases $(CI_DIR)/cases/tests/cases
+	$(MAKE) --no-print-directory check-reset-x check-reset-faults SIM_DIR=$(CI_DIR)/sim
 
 ci-tile-signoff:
 	$(call signoff_run,signoff/ep_tile.toml -j $(CI_MUTANT_JOBS) --only lock$(COMMA)design$(COMMA)bench$(COMMA)mutants,ci_tile)

@@ -294,10 +294,27 @@ routes east of the stage 2 flops.
 Clock and scan
 --------------
 
-One eval tree runs from the west-edge pin through the hub to each partition's clock pin, the
-strips and the port registers. Each partition's own tree is built to a stated insertion delay and
-the top balances to it. The SRAM clock pins belong on the register tree. The flat targets are a
-skew of at most 100 ps and an insertion delay of at most 595 ps.
+The flat targets are a skew of at most 100 ps and an insertion delay of at most 595 ps.
+
+Each partition builds its own eval tree to a stated mean register arrival of 300 ps at the slow
+corner (within 30 ps, or the stage fails). The SRAM clock pins are taken off the clock net before
+the tree is built and hung on the register tree afterwards, each through two buffers from the
+level above its nearest leaf buffer, so that the SRAMs are clocked with the registers and not on
+a coarsely balanced macro tree of their own.
+
+The partitions cover most of the tile, so a tree built by the stock tool over the whole core puts
+its branch points over them and ends up deep and uneven (265 ps between the tile's registers in a
+trial). The tile's eval clock is therefore designed by hand. From the west-edge pin, a root buffer
+drives one buffered line for each group of sinks: the north ring strip, the south ring strip, the
+port registers east of the exchange, the hub's free-running registers, the hub's clock gates, and
+the clock pin of each partition. The lines run only in the west channel, the strips, the channels
+above and below the exchange band and the channel between the east and west clusters, with a
+buffer every 80 um. Below the end of each line the tool builds a local tree. Each group is then
+measured at the slow corner: the mean arrival at its registers, or for a partition the arrival at
+its pin plus the middle of the min and max clock tree latency that its view gives. Every group
+that arrives early gets delay buffers in front of the last buffer of its line, in two passes,
+until all groups meet at the latest one's mean (about 450 ps, since a partition's own 300 ps
+comes on top of its line). The fabric clock reaches only the hub and gets a plain tree.
 
 Port budgets count from the mean clock arrival at the port registers, so insertion delay does
 not use up output time. Revision B's 690 ps exchange budgets leave 1250 - 690 - 38 = 522 ps for

@@ -136,6 +136,7 @@ foreach {previous path port} $chains {
 
   # The port moves onto the last flop's output. A tie cell left without loads goes.
   set old [$port getNet]
+  set kept [expr {$old ne "NULL"}]
   $port disconnect
   if {$old ne "NULL" && [$old getBTermCount] == 0} {
     set loads [lsearch -all -inline [lmap iterm [$old getITerms] {$iterm isInputSignal}] 1]
@@ -148,7 +149,12 @@ foreach {previous path port} $chains {
         }
       }
       odb::dbNet_destroy $old
+      set kept 0
     }
+  }
+  # A net left with the port's name would be written out as the port itself, with two drivers.
+  if {$kept && [$old getName] eq [$port getName]} {
+    $old rename "[$port getName]_chain"
   }
   $port connect $previous
   lappend lengths [llength $path]

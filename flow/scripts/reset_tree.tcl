@@ -80,13 +80,16 @@ proc sta_pins {iterms} {
 }
 
 # Tile buffers, then column buffers
+# insert_buffer may add a suffix to the names it is given, so each new buffer is found
+# as the driver of its loads.
 set columns {}
 dict for {tile iterms} $tiles {
   lassign $tile column row
   set name reset_tile_${column}_$row
   insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -net [$root_net getName] -load_pins [sta_pins $iterms] \
     -location [centroid $iterms] -buffer_name $name -net_name ${name}_net
-  dict lappend columns $column [[$block findInst $name] findITerm A]
+  set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+  dict lappend columns $column [$buffer findITerm A]
 }
 dict for {column iterms} $columns {
   set name reset_column_$column

@@ -1,0 +1,59 @@
+# Scan shift and reset simulations
+# The scan checks read <level>/6_final.v under NETLIST_DIR, so NETLIST_DIR=folder points them
+# at other netlists laid out the same way.
+
+ifeq ($(.DEFAULT_GOAL),)
+.DEFAULT_GOAL := all
+endif
+
+NETLIST_DIR ?= build
+SIM_DIR ?= build/sim
+SIM_THREADS ?= 3
+SCAN_LEVELS := ep_cluster ep_exchange ep_tile
+SCAN_SHIFT := python3 checks/scan_shift.py
+RESET_X := python3 checks/reset_x.py
+
+.PHONY: $(addprefix check-scan-,$(SCAN_LEVELS)) check-reset-x check-scan-faults check-reset-faults
+
+$(addprefix check-scan-,$(SCAN_LEVELS)): check-scan-%:
+	$(SCAN_SHIFT) $* --netlists $(NETLIST_DIR) --work $(SIM_DIR)/scan_$* --threads $(SIM_THREADS)
+
+check-reset-x:
+	$(RESET_X) --work $(SIM_DIR)/reset_x
+
+# Faults
+# A scan fault damages a copy of the cluster's netlist and a reset fault patches a copy of the
+# RTL. The check must fail on it with a line of the rule that the fault's name begins with.
+SCAN_FAULTS := $(filter-out _%,$(basename $(notdir $(wildcard tests/cases/scan_faults/*.py))))
+SCAN_FAULT_DIR := $(SIM_DIR)/scan_faults
+RESET_FAULTS := $(basename $(notdir $(wildcard tests/cases/reset_faults/*.patch)))
+RESET_FAULT_DIR := $(SIM_DIR)/reset_faults
+
+.PHONY: $(addprefix scan-fault-,$(SCAN_FAULTS)) $(addprefix reset-fault-,$(RESET_FAULTS))
+
+check-scan-faults: check-scan-ep_cluster $(addprefix scan-fault-,$(SCAN_FAULTS))
+	@echo "scan shift check: all $(words $(SCAN_FAULTS)) faults caught"
+
+$(addprefix scan-fault-,$(SCAN_FAULTS)): scan-fault-%:
+	@rm -rf $(SCAN_FAULT_DIR)/$*
+	@mkdir -p $(SCAN_FAULT_DIR)/$*/ep_cluster
+	python3 tests/cases/scan_faults/$*.py $(NETLIST_DIR)/ep_cluster/6_final.v $(SCAN_FAULT_DIR)/$*/ep_cluster/6_final.v
+	@if $(SCAN_SHIFT) ep_cluster --netlists $(SCAN_FAULT_DIR)/$* --work $(SCAN_FAULT_DIR)/$*/work \
+	    > $(SCAN_FAULT_DIR)/$*/check.log 2>&1; then \
+	  echo "scan fault $*: the scan shift check passed the damaged netlist"; exit 1; fi
+	@grep -m 3 "^FAIL $(firstword $(subst _, ,$*)):" $(SCAN_FAULT_DIR)/$*/check.log \
+	  || { echo "scan fault $*: no $(firstword $(subst _, ,$*)) failure, see $(SCAN_FAULT_DIR)/$*/check.log"; exit 1; }
+
+check-reset-faults: check-reset-x $(addprefix reset-fault-,$(RESET_FAULTS))
+	@echo "reset check: all $(words $(RESET_FAULTS)) faults caught"
+
+$(addprefix reset-fault-,$(RESET_FAULTS)): reset-fault-%:
+	@rm -rf $(RESET_FAULT_DIR)/$*
+	@mkdir -p $(RESET_FAULT_DIR)/$*
+	cp -r rtl $(RESET_FAULT_DIR)/$*/rtl
+	patch -s --fuzz=0 -d $(RESET_FAULT_DIR)/$*/rtl -p1 < tests/cases/reset_faults/$*.patch
+	@if $(RESET_X) --rtl $(RESET_FAULT_DIR)/$*/rtl --work $(RESET_FAULT_DIR)/$*/work \
+	    > $(RESET_FAULT_DIR)/$*/check.log 2>&1; then \
+	  echo "reset fault $*: the reset check passed the patched RTL"; exit 1; fi
+	@grep -m 3 "^FAIL $(firstword $(subst _, ,$*)):" $(RESET_FAULT_DIR)/$*/check.log \
+	  || { echo "reset fault $*: no $(firstword $(subst _, ,$*)) failure, see $(RESET_FAULT_DIR)/$*/check.log"; exit 1; }

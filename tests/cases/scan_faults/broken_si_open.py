@@ -1,0 +1,11 @@
+"""The scan input of the tenth flop of chain 1 is left on a net that nothing drives."""
+import sys
+
+from _netlist import Netlist, chain_flops
+
+netlist = Netlist(sys.argv[1])
+flop = chain_flops(netlist, 1, 10)[9]
+netlist.declare(["scan_fault_open"])
+netlist.connect(flop, "SI", "scan_fault_open")
+netlist.write(sys.argv[2])
+print(f"{flop['name']}: SI open")
