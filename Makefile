@@ -12,7 +12,7 @@ FLOORPLAN_CHECK := openroad -no_init -no_splash -exit flow/scripts/check_floorpl
 SHELL := /bin/bash
 COMMA := ,
 
-.PHONY: all ci-place $(foreach level,$(LEVELS),$(addsuffix -$(level),$(STAGES) cts groute route final gds check check-floorplan))
+.PHONY: all ci-place $(foreach level,$(LEVELS),$(addsuffix -$(level),$(STAGES) cts groute route eco final gds check check-floorplan))
 
 all: $(addprefix place-,$(LEVELS))
 
@@ -31,7 +31,9 @@ groute-$(1): cts-$(1)
 	$(STAGE) $(1) groute
 route-$(1): groute-$(1)
 	$(STAGE) $(1) route
-final-$(1): route-$(1)
+eco-$(1): route-$(1)
+	$(STAGE) $(1) eco
+final-$(1): eco-$(1)
 	$(STAGE) $(1) final
 gds-$(1): final-$(1)
 	$(STAGE) $(1) gds
@@ -45,6 +47,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include flow/ep_tile/tile.mk
 include checks/phys.mk
 include checks/sim.mk
+include checks/flat.mk
 
 # Synthesis through placement of the cluster, then the sign-off preconditions:
 # every endpoint constrained, every SDC object found, macros legal, every supply
@@ -84,7 +87,8 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_LEVELS := ep_cluster ep_exchange ep_tile
 OWN_CHECKS := check-floorplan-ep_cluster check-floorplan-ep_exchange check-floorplan-ep_tile \
   check-floorplan-faults check-phys check-phys-faults check-scan-ep_cluster check-scan-ep_exchange \
-  check-scan-ep_tile check-scan-faults check-reset-x check-reset-faults
+  check-scan-ep_tile check-scan-faults check-reset-x check-reset-faults check-flat-timing check-flat-clock \
+  check-flat-faults
 
 .PHONY: signoff own-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff: handoff

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Run one stage of the tile, or one corner of a partition's abstract, when the content
 # of its inputs has changed.
-# usage: run_stage.sh STAGE                   (STAGE: synth floorplan pdn place cts groute route final gds image)
+# usage: run_stage.sh STAGE                   (STAGE: synth floorplan pdn place cts groute route eco final gds image)
 #        run_stage.sh abstract LEVEL CORNER   (CORNER: slow typical fast)
 set -euo pipefail
 
@@ -87,8 +87,13 @@ else
       inputs=("$BUILD_DIR/5_1_grt.odb" "$SDC_FILE" "${scripts[@]}" "${views[@]}" flow/ep_tile/route.tcl)
       outputs=("$BUILD_DIR/5_route.odb")
       ;;
+    eco)
+      inputs=("$BUILD_DIR/5_route.odb" "$SDC_FILE" "${scripts[@]}" "${views[@]}" flow/scripts/extract.tcl
+              flow/scripts/eco.tcl)
+      outputs=("$BUILD_DIR/5_3_eco.odb")
+      ;;
     final)
-      inputs=("$BUILD_DIR/5_route.odb" "$SDC_FILE" "${scripts[@]}" "${views[@]}" flow/ep_tile/final.tcl)
+      inputs=("$BUILD_DIR/5_3_eco.odb" "$SDC_FILE" "${scripts[@]}" "${views[@]}" flow/ep_tile/final.tcl)
       outputs=("$BUILD_DIR/6_final.odb" "$BUILD_DIR/6_final.def" "$BUILD_DIR/6_final.v" "$BUILD_DIR/6_final.spef")
       ;;
     gds)
@@ -150,6 +155,12 @@ case $stage in
     taskset -c "$CPUS" /usr/bin/time -v "${orfs[@]}" "$results/1_2_yosys.v" >> "$log" 2>&1
     cp "$results/1_2_yosys.v" "$BUILD_DIR/1_synth.v"
     cp "$BUILD_DIR/orfs/reports/asap7/$LEVEL/base/synth_stat.txt" "$BUILD_DIR/reports/synth_stat.txt"
+    ;;
+  eco)
+    : > "$log"
+    for script in flow/scripts/extract.tcl flow/scripts/eco.tcl; do
+      taskset -c "$CPUS" /usr/bin/time -v openroad -no_init -no_splash -exit "$script" >> "$log" 2>&1
+    done
     ;;
   gds)
     taskset -c "$CPUS" flow/scripts/gds.sh "$BUILD_DIR" "$LEVEL" $partition_gds > "$log" 2>&1 \

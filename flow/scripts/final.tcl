@@ -1,7 +1,7 @@
 # Final database, hand-off netlist, parasitics and timing on them
 source $::env(FLOW_DIR)/scripts/load.tcl
 
-read_db $build/5_route.odb
+read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

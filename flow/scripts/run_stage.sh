@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Run one stage of one partition when the content of its inputs has changed.
-# usage: run_stage.sh LEVEL STAGE   (STAGE: synth floorplan pdn place cts groute route final gds check)
+# usage: run_stage.sh LEVEL STAGE   (STAGE: synth floorplan pdn place cts groute route eco final gds check)
 set -euo pipefail
 
 level=$1
@@ -63,8 +63,13 @@ case $stage in
     inputs=("$BUILD_DIR/5_1_grt.odb" "$SDC_FILE" "$CLOCK_SDC_FILE" "${scripts[@]}" flow/scripts/route.tcl)
     outputs=("$BUILD_DIR/5_route.odb")
     ;;
+  eco)
+    inputs=("$BUILD_DIR/5_route.odb" "$SDC_FILE" "$CLOCK_SDC_FILE" "${scripts[@]}" flow/scripts/extract.tcl
+            flow/scripts/eco.tcl)
+    outputs=("$BUILD_DIR/5_3_eco.odb")
+    ;;
   final)
-    inputs=("$BUILD_DIR/5_route.odb" "$SDC_FILE" "$CLOCK_SDC_FILE" "${scripts[@]}" flow/scripts/final.tcl)
+    inputs=("$BUILD_DIR/5_3_eco.odb" "$SDC_FILE" "$CLOCK_SDC_FILE" "${scripts[@]}" flow/scripts/final.tcl)
     outputs=("$BUILD_DIR/6_final.odb" "$BUILD_DIR/6_final.def" "$BUILD_DIR/6_final.v" "$BUILD_DIR/6_final.spef")
     ;;
   gds)
@@ -126,6 +131,10 @@ case $stage in
     /usr/bin/time -v "${orfs[@]}" synth >> "$log" 2>&1
     cp "$orfs_results/1_2_yosys.v" "$BUILD_DIR/1_synth.v"
     cp "$BUILD_DIR/orfs/reports/asap7/$level/base/synth_stat.txt" "$BUILD_DIR/reports/synth_stat.txt"
+    ;;
+  eco)
+    /usr/bin/time -v openroad -no_init -no_splash -exit flow/scripts/extract.tcl > "$log" 2>&1
+    /usr/bin/time -v openroad -no_init -no_splash -exit flow/scripts/eco.tcl >> "$log" 2>&1
     ;;
   gds)
     flow/scripts/gds.sh "$BUILD_DIR" "$level" > "$log" 2>&1 || { tail -n 20 "$log" >&2; exit 1; }

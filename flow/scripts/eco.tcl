@@ -1,0 +1,79 @@
+# Timing ECO on the routed database: repair on extracted parasitics, reroute what moved
+if {$::env(LEVEL) eq "ep_tile"} {
+  source $::env(FLOW_DIR)/ep_tile/load.tcl
+  proc read_level_constraints {} { read_tile_constraints }
+  set layers {-signal M2-M7 -clock M4-M7}
+} else {
+  source $::env(FLOW_DIR)/scripts/load.tcl
+  proc read_level_constraints {} { read_constraints }
+  set layers {-signal M2-M6 -clock M4-M6}
+}
+
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_level_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers {*}$layers
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
+report_slack slow
+report_slack fast
+
+# Cells before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair
+# Changed nets get global route estimates, the rest keep their extracted parasitics.
+remove_fillers
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 100
+detailed_placement
+global_connect
+
+# Wires of every net at a new, moved or resized cell are removed, so the router redoes them.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $changed] nets to reroute"
+global_route -end_incremental
+detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "unrouted nets remain after the ECO"
+}
+
+# Fill again
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match FILLER*_ASAP7_75t_R [$master getName]]} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+write_db $build/5_3_eco.odb
