@@ -147,7 +147,7 @@ ci-model:
 	$(MAKE) --no-print-directory check-reset-x check-reset-faults SIM_DIR=$(CI_DIR)/sim
 
 ci-tile-signoff:
-	$(call signoff_run,signoff/ep_tile.toml -j $(CI_MUTANT_JOBS) --only lock$(COMMA)design$(COMMA)bench$(COMMA)mutants,ci_tile)
+	$(call signoff_run,signoff/ep_tile.toml -j $(CI_MUTANT_JOBS) --only lock$(COMMA)design$(COMMA)bench$(COMMA)coverage$(COMMA)mutants,ci_tile)
 
 ci-partition-signoff:
 	$(call signoff_run,signoff/ep_cluster.toml -j 1 --only lock$(COMMA)design$(COMMA)bench,ci_cluster)

@@ -56,12 +56,14 @@ set evaluation_west [expr {$x - $gap}]
 
 # Level sequencer memories
 # The mask sits in the south-east corner with the level words on top of it, both
-# with their pins west toward the sequencer.
+# with their pins west toward the sequencer. The level words keep two rows off the
+# mask, because their lowest pin lies 48 nm above their edge and a wire to it breaks
+# M4 spacing to the mask's obstruction when the two abut.
 set mask [macros_of fakeram7_64x256 u_level_seq.* 1]
 set level_word [macros_of fakeram7_64x28 u_level_seq.* 1]
 set mask_x [expr {$core_right - 33.25}]
 place_at $mask $mask_x $core_bottom R0
-place_at $level_word [expr {$core_right - 14.63}] [expr {$core_bottom + 46.8}] R0
+place_at $level_word [expr {$core_right - 14.63}] [expr {$core_bottom + 46.8 + 2 * 0.27}] R0
 
 set x [expr {$mask_x - $gap - $regfile_width}]
 foreach copy [lreverse [lrange $store 2 end]] {

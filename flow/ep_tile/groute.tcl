@@ -1,4 +1,4 @@
-# Tile global routing, repair on its parasitics
+# Tile global routing
 source $::env(FLOW_DIR)/ep_tile/load.tcl
 
 read_db $build/4_cts.odb
@@ -16,30 +16,18 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2
 
 # Route
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
-
-# Repair on global route parasitics
-set_wire_rc -clock -layer M5
-estimate_parasitics -global_routing
-report_slack slow
-report_slack fast
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 5 -repair_tns 100
-# HB delay cells for hold, as in the clock tree stage
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 100
-global_connect
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+# Nets from the hub to the eastern clusters have both ends west of the middle channel
+# and east of it, so their straight routes cross a partition. FastRoute leaves them
+# there as overflow for many slow iterations (331,000 gcells over two iterations in a
+# trial); CUGR's maze stage detours them through the channels and finishes in seconds.
+# The resizer cannot build its trees from CUGR's routes (RSZ-0074), so the tile is
+# repaired at the clock tree stage and again after detailed routing, not here.
+global_route -use_cugr -congestion_report_file $reports/5_1_congestion.rpt -verbose
 write_db $build/5_1_grt.odb
 
-# Timing on global route parasitics
-estimate_parasitics -global_routing
+# Timing on placement estimates, with clock wires on M5 as at the clock tree stage
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 report_slack slow
 report_slack fast
 foreach corner {slow fast} {

@@ -15,12 +15,15 @@ if {![design_is_routed]} {
   error "unrouted nets remain after detailed routing"
 }
 
+write_db $build/5_2_route.odb
+
 # Fill every free site of the rows
-# The fillers carry only the rails, so they go in after routing.
+# The fillers carry only the rails, so they go in after routing. Each threshold voltage
+# has its own implant layer, so every flavour's fillers are offered.
 set fillers {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[string match FILLER*_ASAP7_75t_R [$master getName]]} {
+    if {[string match FILLER*_ASAP7_75t_* [$master getName]]} {
       lappend fillers [$master getName]
     }
   }

@@ -51,6 +51,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Nets that the router left with a violation are routed again too.
+set report [open $build/reports/5_route_drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set changed [$net getName] $net
+  }
+}
+close $report
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -68,7 +81,7 @@ if {![design_is_routed]} {
 set fillers {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[string match FILLER*_ASAP7_75t_R [$master getName]]} {
+    if {[string match FILLER*_ASAP7_75t_* [$master getName]]} {
       lappend fillers [$master getName]
     }
   }
