@@ -47,7 +47,8 @@
       "+test=quiet",
       "+test=holdoff",
       "+test=reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=tracker"
     ]
   },
   "spec": "doc/interface.rst",

@@ -296,7 +296,9 @@ Control registers
      - [7:0] first step number ``k`` at which ``cyc_end_req`` is taken (see Early end)
 
 Offsets above 0x1C in region 0 are unmapped. ``HALTED`` is 1 when ``ENABLE`` is 0, no cycle is in
-progress and the last issued step has finished its write-back and exchange flight.
+progress and the last issued step has finished its write-back and exchange flight. In the
+design this is 11 clocks after the clock that issues the last step, and a STATUS read
+taken earlier returns 0.
 Throughput over a window is ``EVALS`` / ``CLOCKS``, 64 when every step of every cluster is active.
 
 Cluster memories (regions 1 to 4)
@@ -487,7 +489,7 @@ zero. The clusters' work of a new cycle is known from its step 4 on, so ``cyc_id
 clocks that issue steps 0 to 3. A cluster has work left while a step that it
 did not gate is in its pipeline or in exchange flight, while it has not finished scanning the
 levels still to come, and while one of them has ``always`` set or a mask that meets a counted
-change bit. A change bit of half-word ``h`` counts for level ``l`` when ``h`` is below the
+change bit. A change bit of half-word ``h`` counts for level ``l`` when ``h`` is at or below the
 destination of the cluster's latest write-back in this cycle or at or above ``first_dst`` of
 ``l``. Every set change bit restarts the scan. The scan reads one level still to come in each clock
 in which the level memories are not fetching the next level (one clock per level) and step 0

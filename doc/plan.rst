@@ -334,7 +334,10 @@ Every partition port except clock, reset and scan meets a register just inside, 
 keeps 70% of the period (875 ps) outside the partition and the partition 337 ps for the flop,
 its wire to the pin and setup. A path from one partition to another then leaves at least 40% of
 the period (500 ps) to the channel. The synchronized reset fans out unregistered inside a
-partition, so it keeps 60% inside and leaves 500 ps outside. In shift mode every port keeps 70%
+partition, so it keeps 60% inside and leaves 500 ps outside. In the exchange the placement
+repair made that fan-out a chain of 18 buffers across the 340 um band, 700 ps long, so the
+exchange's placement replaces it with a two-level tree: one buffer for each 45 um tile of the
+core at its loads' centroid, and one for each column of tiles. In shift mode every port keeps 70%
 of 10 ns outside.
 
 Power

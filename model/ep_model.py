@@ -108,6 +108,7 @@ class CycleResult:
         self.last_change = -1
         self.xout = [0] * (steps + 1)
         self.open = []
+        self.known = []
         self.full = False
         self.evals = 0
 
@@ -349,11 +350,16 @@ class Tile:
         level_index = [0] * CLUSTERS
         level_now = [None] * CLUSTERS
         gate_open = [False] * CLUSTERS
+        # step of this cycle whose write-back set a change bit, or None when it dates from
+        # the cycle before; and for an open level, the step that made its work known
+        set_by = [dict() for _ in range(CLUSTERS)]
+        level_known = [None] * CLUSTERS
         received = {}
 
         for s in range(last + 1):
             results = [0] * CLUSTERS
             opened = [False] * CLUSTERS
+            known = []
             for c in range(CLUSTERS):
                 step = schedule[c][s]
 
@@ -375,10 +381,18 @@ class Tile:
                         raise ModelError("cluster %d: level %d does not start at step %d"
                                          % (c, level_index[c], s))
                     mask = self.mask_word(c, level_index[c])
-                    gate_open[c] = bool(full or level.always or (mask & self.tracker[c]))
+                    hits = mask & self.tracker[c]
+                    gate_open[c] = bool(full or level.always or hits)
+                    setters = [set_by[c].get(h) for h in range(HALVES) if hits >> h & 1]
+                    if full or level.always or None in setters or not setters:
+                        level_known[c] = None
+                    else:
+                        level_known[c] = min(setters)
                 elif s > level.last:
                     gate_open[c] = False
                 opened[c] = gate_open[c]
+                if gate_open[c]:
+                    known.append(level_known[c])
 
                 old = self.half(c, step.dst)
                 if gate_open[c]:
@@ -414,9 +428,11 @@ class Tile:
                 bit = 1 << step.dst
                 if new != old:
                     self.tracker[c] |= bit
+                    set_by[c][step.dst] = s
                     result.last_change = s
                 else:
                     self.tracker[c] &= ~bit
+                    set_by[c].pop(step.dst, None)
 
             # exchange word s
             inbound = xin[s] & MASK64
@@ -437,6 +453,7 @@ class Tile:
             result.xout[s] = outbound
 
             result.open.append(opened)
+            result.known.append(None if None in known or not known else min(known))
             count = sum(opened)
             if count:
                 result.last_open = s

@@ -17,6 +17,8 @@ CONSTANTS = list(range(16))
 FLAG_END_REQUESTS = 1
 FLAG_IDLE_END = 2
 FLAG_INBOUND_HOLD = 4
+FLAG_NEXT_PROGRAM = 8
+FLAG_CYCLE_COUNTS = 16
 
 
 def truth(function):
@@ -120,6 +122,7 @@ class Program:
         self.xin = [[0] * (steps + 1) for _ in range(cycles)]
         self.end = [None] * cycles
         self.dead_fields = False
+        self.read_back_all = True
 
     def allocate(self, cluster, halves=None):
         if halves is None:
@@ -564,7 +567,7 @@ def exchange():
     # are read by step 10 through forwarding; cluster 1 step 10 results go on to cluster 2
     # step 14, read by step 15. Cluster 3 receives its own step 6 results. Port bits 15:0
     # carry inbound bits 63:48, bits 47:16 carry results of clusters 0 and 1.
-    prog = Program("exchange", 1009, steps=15, cycles=3)
+    prog = Program("exchange", 1009, steps=15, cycles=3, flags=FLAG_NEXT_PROGRAM)
     rng = prog.rng
     for c in range(m.CLUSTERS):
         prog.allocate(c)
@@ -611,6 +614,55 @@ def exchange():
     route_background(prog, inbound=range(64))
     random_xin(prog)
     return prog
+
+
+CROSSBAR_VARIANTS = 4
+
+
+def crossbar_variant(variant):
+    # Every step from 5 on buffers the received bits of the step before it into its results,
+    # and steps 0 to 4 buffer those of steps 11 to 15 from the last cycle, so every result
+    # changes from cycle to cycle. From word 5 on the exchange sends the 64 results of its step
+    # out in a new order each time, so every received bit that words 0 to 10 route shows on xout
+    # five steps later. Over the four variants, which differ in the received selects alone,
+    # each received bit picks a source from every group of four sources at least once.
+    # One level per cluster runs in every cycle.
+    name = "exchange_%d" % (variant + 1)
+    flags = FLAG_NEXT_PROGRAM if variant + 1 < CROSSBAR_VARIANTS else 0
+    prog = Program(name, 1014 + variant, steps=15, cycles=4, flags=flags)
+    prog.read_back_all = variant == 0
+    rng = random.Random(1014)
+    steps = prog.steps
+    for c in range(m.CLUSTERS):
+        d = prog.allocate(c, sorted(rng.sample(range(len(CONSTANTS), m.HALVES), steps + 1)))
+        prog.randomize_net(c)
+        prog.levels(c, [0])
+        prog.always[c].add(0)
+        prog.empty_mask[c].add(0)
+        for s in range(steps + 1):
+            source = d[s - 1] if s >= 5 else d[steps - 4 + s]
+            prog.put(c, s, [lane(BUF, (source, 16 + i)) for i in range(16)], rcv=s >= 4)
+    for k in range(steps + 1):
+        order = list(range(64))
+        rng.shuffle(order)
+        for port in range(64):
+            v = order[port] if k >= 5 else rng.randrange(128)
+            prog.send(k, port, ("res", v >> 4, v & 15) if v < 64 else ("in", v - 64))
+    picks = random.Random(1014 + variant)
+    for field in range(64):
+        for k in range(steps - 3):
+            group = (5 * field + (steps - 5) * variant + k) % 32
+            v = 4 * group + picks.randrange(4)
+            prog.receive(field >> 4, k + 4, field & 15, ("res", v >> 4, v & 15) if v < 64
+                         else ("in", v - 64))
+    random_xin(prog)
+    if variant:
+        prog.base = crossbar_variant(variant - 1)
+    return prog
+
+
+def crossbar():
+    return [crossbar_variant(v) for v in range(CROSSBAR_VARIANTS)]
 
 
 def reset():
@@ -718,6 +770,172 @@ def quiet():
             row[k] = rng.getrandbits(64)
         prog.xin[c] = list(row)
     return prog
+
+
+TRACKER_VARIANTS = 9
+TRACKER_STEPS = 31
+
+
+def tracker_destinations(variant):
+    """Steps 0 to 3 write half-words 0 to 3. Steps 4 + 2j and 5 + 2j write the two halves of
+    word 2 + 9j + variant, so the nine variants write every other half-word once, and a step
+    writes a half of the same parity in every variant (the select fields stay the same)."""
+    return list(range(4)) + [4 + 18 * ((s - 4) // 2) + 2 * variant + (s & 1)
+                             for s in range(4, TRACKER_STEPS + 1)]
+
+
+def tracker_starts(cluster):
+    """Levels of four steps after a longer level 0, starting one step later in each cluster,
+    so that a step is 1 to 4 steps ahead of the next level start in one cluster each. Cluster 3
+    starts its second level at step 3, so that step 30 is also read from 3 or more steps on."""
+    if cluster == 3:
+        return [0, 3] + list(range(7, TRACKER_STEPS - 3, 4))
+    return [0] + list(range(cluster + 4, TRACKER_STEPS + 1, 4))
+
+
+def window_lanes(rng, halves, table=0, copy=None):
+    """Lanes that read every half-word of halves (at most four words) and compute table. With
+    copy, input 0 of lane i is bit 16 + i of half-word copy."""
+    words = []
+    for h in ([copy] if copy is not None else []) + list(halves):
+        if h >> 1 not in words:
+            words.append(h >> 1)
+    if len(words) > 4:
+        raise ValueError("a step reads at most four words")
+    side_a = [h for h in halves if h >> 1 in words[:2]]
+    side_b = [h for h in halves if h >> 1 in words[2:]]
+    lanes = []
+    for i in range(m.LANES):
+        if copy is not None:
+            refs = [(copy, 16 + i)]
+        else:
+            refs = [(side_a[i % len(side_a)], rng.randrange(32))]
+        refs.append((side_a[(i + 1) % len(side_a)], rng.randrange(32)))
+        if side_b:
+            refs += [(side_b[i % len(side_b)], rng.randrange(32)),
+                     (side_b[(i + 1) % len(side_b)], rng.randrange(32))]
+        lanes.append(lane(table, *refs))
+    return lanes
+
+
+def tracker_variant(variant):
+    # Every step from 4 on receives inbound bits and computes zeros, so a half-word changes only
+    # when the testbench changes its inbound bits, and steps 0 to 3 copy the received bits of
+    # steps 24 to 27 from the last cycle. A level reads the eight half-words written in the
+    # eight steps before its first step (level 0 and the next wrap around to the last cycle).
+    # After the full-evaluation cycle and a quiet one, cycle 2 + 2p changes the received bits of
+    # the steps 8j + p, one in every window, and the cycle after it changes nothing, so each
+    # level's gate hangs on a single change bit, written 1 to 8 steps ahead or a cycle earlier.
+    # The testbench reads EVALS after every cycle, so a wrong gate shows in its own cycle.
+    name = "tracker" if variant == 0 else "tracker_%d" % variant
+    flags = FLAG_CYCLE_COUNTS | FLAG_NEXT_PROGRAM
+    steps = TRACKER_STEPS
+    prog = Program(name, 1013 + variant, steps=steps, cycles=2 + 16, flags=flags)
+    rng = random.Random(1013)
+    dst = tracker_destinations(variant)
+    for c in range(m.CLUSTERS):
+        prog.allocate(c, dst)
+        prog.randomize_net(c)
+        starts = tracker_starts(c)
+        prog.levels(c, starts)
+        for first, last in prog.level_spans(c):
+            window = [dst[(first - 8 + i) % (steps + 1)] for i in range(8)]
+            words = sorted({h >> 1 for h in window}, key=lambda w: window.index(2 * w)
+                           if 2 * w in window else window.index(2 * w + 1))
+            groups = [[h for h in window if h >> 1 in words[g:g + 4]]
+                      for g in range(0, len(words), 4)]
+            if last - first + 1 < len(groups):
+                raise ValueError("tracker: level at step %d too short for its window" % first)
+            for t, s in enumerate(range(first, last + 1)):
+                if s < 4:
+                    prog.put(c, s, window_lanes(rng, groups[0], BUF, copy=dst[24 + s]))
+                else:
+                    prog.put(c, s, window_lanes(rng, groups[t % len(groups)]), rcv=True)
+        for s in range(4, steps + 1):
+            for bit in range(16):
+                prog.receive(c, s, bit, ("in", 16 * c + bit))
+    for k in range(steps + 1):
+        for port in range(64):
+            prog.send(k, port, ("in", port))
+
+    row = [rng.getrandbits(64) for _ in range(steps + 1)]
+    prog.xin = [list(row), list(row)]
+    for phase in range(8):
+        for k in range(steps - 3):
+            if (k + 4) % 8 == phase:
+                change = 0
+                for c in range(m.CLUSTERS):
+                    change |= rng.randrange(1, 1 << 16) << (16 * c)
+                row[k] ^= change
+        prog.xin += [list(row), list(row)]
+    if variant:
+        prog.base = tracker_variant(variant - 1)
+    return prog
+
+
+def tracker_scan():
+    # The last variant keeps the select fields and truth tables but re-points the operand
+    # words. Steps 0 to 3 still copy received bits of steps 24 to 27 from the last cycle, the
+    # level of steps 4 to 27 reads words that no step writes, and the final level (steps 28 to
+    # 31) reads half-words 0 to 3 alone. After cluster c changes step 24 + e in one cycle, step
+    # e changes early in the next, and the final level must run. Steps 20 to 31 write half-words
+    # 208 to 219, and step 20 changes its received bits in that cycle as well. The hold-off of
+    # steps 0 to 3 has run out by then, and no other cluster has work, so only the work-left
+    # scan of cluster c keeps cyc_idle low until the final level, across a restart while the
+    # latest write-back is in the upper half-words.
+    base = tracker_variant(TRACKER_VARIANTS - 1)
+    steps = TRACKER_STEPS
+    prog = Program("tracker_%d" % TRACKER_VARIANTS, 1013 + TRACKER_VARIANTS, steps=steps,
+                   cycles=2 + 2 * 4 * 4, flags=FLAG_CYCLE_COUNTS)
+    prog.read_back_all = False
+    dst = list(range(4)) + [16 + s - 4 for s in range(4, 20)] + [208 + s - 20
+                                                                   for s in range(20, steps + 1)]
+    for c in range(m.CLUSTERS):
+        prog.allocate(c, dst)
+        prog.randomize_net(c)
+        prog.levels(c, [0, 4, 28])
+        old_words = {base.dst[c][p] >> 1: dst[p] >> 1 for p in range(24, steps + 1)}
+        covered = set()
+        for t in range(steps + 1):
+            words = []
+            for _, refs in base.lanes[c][t]:
+                for ref in refs:
+                    if ref is not None and ref[0] >> 1 not in words:
+                        words.append(ref[0] >> 1)
+            spare = iter(range(32 + 4 * (t % 8), 36 + 4 * (t % 8)))
+            if t < 4:
+                word_map = {w: old_words.get(w) or next(spare) for w in words}
+            elif t < 28:
+                word_map = {w: next(spare) for w in words}
+            else:
+                word_map = {w: (i if i < 2 else next(spare)) for i, w in enumerate(words)}
+            lanes = [(table, [None if ref is None else (2 * word_map[ref[0] >> 1] + (ref[0] & 1),
+                                                        ref[1]) for ref in refs])
+                     for table, refs in base.lanes[c][t]]
+            prog.put(c, t, lanes, rcv=t in base.rcv[c])
+            if t >= 28:
+                covered |= {ref[0] for _, refs in lanes for ref in refs if ref and ref[0] < 4}
+        if covered != {0, 1, 2, 3}:
+            raise ValueError("tracker scan: cluster %d final level misses half-words %s"
+                             % (c, sorted({0, 1, 2, 3} - covered)))
+    prog.fields = [list(f) for f in base.fields]
+    prog.routed = set(base.routed)
+
+    rng = random.Random(1013 + TRACKER_VARIANTS)
+    row = [rng.getrandbits(64) for _ in range(steps + 1)]
+    prog.xin = [list(row), list(row)]
+    for early in range(4):
+        for c in range(m.CLUSTERS):
+            for k in (24 + early - 4, 20 - 4):
+                row[k] ^= rng.randrange(1, 1 << 16) << (16 * c)
+                prog.xin.append(list(row))
+    prog.scan_events = [(c, early) for early in range(4) for c in range(m.CLUSTERS)]
+    prog.base = base
+    return prog
+
+
+def tracker():
+    return [tracker_variant(v) for v in range(TRACKER_VARIANTS)] + [tracker_scan()]
 
 
 # Rules that a compiled program must obey
@@ -868,10 +1086,40 @@ def check_intent(prog, load, tile, results):
                  for c in later)
     elif name == "exchange":
         ok = all(10 in ran(results, c, 1) and 15 in ran(results, c, 2) for c in later)
+    elif name.startswith("exchange_"):
+        ok = tile.evals == 64 * tile.clocks
+    elif name == "tracker_%d" % TRACKER_VARIANTS:
+        ok = all(ran(results, 3 + 2 * i, x) == ([0, 1, 2, 3, 28, 29, 30, 31] if x == c else [])
+                 for i, (c, _) in enumerate(prog.scan_events) for x in range(m.CLUSTERS))
+    elif name.startswith("tracker"):
+        ok = tracker_intent(prog, results)
     else:
         ok = True
     if not ok:
         raise ValueError("%s does not do what it should" % name)
+
+
+def tracker_intent(prog, results):
+    """In the cycle that changes the steps 8j + p, a level runs exactly when one of the eight
+    steps before it is one of them, and in the cycle after it exactly when a step it reads
+    from the last cycle is one of them or a step in front of it copied step 24 + p."""
+    steps = prog.steps + 1
+    for c in range(m.CLUSTERS):
+        for first, _ in prog.level_spans(c):
+            window = [(first - 8 + i) % steps for i in range(8)]
+            earlier = [w for w in window if w < first]
+            feedback = [w for w in window if w >= first]
+            for phase in range(8):
+                changed = [w for w in range(4, steps) if w % 8 == phase]
+                hits = [w for w in earlier if w in changed]
+                if len(hits) > 1:
+                    return False
+                if (first in ran(results, 2 + 2 * phase, c)) != bool(hits):
+                    return False
+                after = bool(set(feedback) & set(changed)) or (phase < 4 and phase in earlier)
+                if (first in ran(results, 3 + 2 * phase, c)) != after:
+                    return False
+    return True
 
 
 # Output
@@ -908,20 +1156,27 @@ def emit(prog, load, expect, results, evals, clocks):
         end.append(m.MASK32 if prog.end[c] is None else prog.end[c])
         last = max(result.last_open, result.last_change)
         active.append(m.MASK32 if last < 0 else last)
-        opened += [sum(1 << x for x in range(m.CLUSTERS) if result.open[s][x])
-                   if s < len(result.open) else 0 for s in range(prog.steps + 1)]
+        for s in range(prog.steps + 1):
+            clusters = sum(1 << x for x in range(m.CLUSTERS)
+                           if s < len(result.open) and result.open[s][x])
+            known = result.known[s] if clusters else None
+            opened.append(clusters | (0xFF if known is None else known) << 8 if clusters else 0)
     write_hex(os.path.join(folder, "xin.hex"), header, xin)
     write_hex(os.path.join(folder, "xout.hex"), header, xout)
     write_hex(os.path.join(folder, "end.hex"), header, end)
     write_hex(os.path.join(folder, "active.hex"),
               header + "\n// per cycle: last step that ran or changed a half-word", active)
     write_hex(os.path.join(folder, "open.hex"),
-              header + "\n// per cycle and step: clusters that did not gate the step", opened)
+              header + "\n// per cycle and step: clusters that did not gate the step in bits 3:0,"
+              "\n// and in bits 15:8 the step whose change opened its level (FF: known at"
+              " the start of the cycle)", opened)
 
 
 def net_expect(tile, prog):
+    """Every net-store half-word that the program loads, or only those its steps write."""
     return [(m.net_address(c, h >> 1, h & 1), tile.read(m.net_address(c, h >> 1, h & 1)))
-            for c in range(m.CLUSTERS) for h in prog.used_halves[c]]
+            for c in range(m.CLUSTERS) for h in prog.used_halves[c]
+            if prog.read_back_all or h in prog.dst[c]]
 
 
 def changed_units(load, before):
@@ -941,7 +1196,7 @@ def changed_units(load, before):
         units.setdefault(key, []).append((address, data))
     kept = []
     for key, writes in units.items():
-        net = (key >> 16) and m.NET_BASE <= (key & 0xFFFF) < m.MASK_BASE
+        net = 1 <= (key >> 16) <= 4 and m.NET_BASE <= (key & 0xFFFF) < m.MASK_BASE
         if net or (key >> 16) == 0 or any(old.get(a) != d for a, d in writes):
             kept += writes
     return kept
@@ -1080,20 +1335,21 @@ def quiet_moved():
 
 
 PROGRAMS = [workload, gating, first_cycle, endreq, quiet, quiet_moved, holdoff, always, exchange,
-            reset]
+            crossbar, reset, tracker]
 
 
 def main():
     tile, load, expect = loadback()
     print("%-12s load %5d  expect %4d  cycles 0" % ("loadback", len(load), len(expect)))
     for make in PROGRAMS:
-        prog = make()
-        tile, results, load = generate(prog)
-        expected = sum(len(prog.used_halves[c]) for c in range(m.CLUSTERS))
-        active = " ".join("%d" % r.last_open for r in results)
-        print("%-12s load %5d  expect %4d  cycles %d  EVALS %6d  CLOCKS %4d  last run %s"
-              % (prog.name, len(load), expected, prog.cycles, tile.evals, tile.clocks,
-                 active))
+        made = make()
+        for prog in made if isinstance(made, list) else [made]:
+            tile, results, load = generate(prog)
+            expected = len(net_expect(tile, prog))
+            active = " ".join("%d" % r.last_open for r in results)
+            print("%-12s load %5d  expect %4d  cycles %2d  EVALS %6d  CLOCKS %4d  last run %s"
+                  % (prog.name, len(load), expected, prog.cycles, tile.evals, tile.clocks,
+                     active))
 
 
 if __name__ == "__main__":

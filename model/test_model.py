@@ -138,6 +138,17 @@ def test_gated_level():
     assert tile.clocks == 2 * (STEPS + 1)
 
 
+def test_known_work():
+    # Level 0 opens on its own change in the last cycle, known from the start of the cycle;
+    # level 1 opens on the change that step 0 makes in this cycle.
+    tile = toggle_program(1 << 40)
+    first = tile.run_cycle(no_xin())
+    assert first.known[0] is None
+    second = tile.run_cycle(no_xin())
+    assert second.open[0] == [True] * 4 and second.known[0] is None
+    assert second.open[1] == [True] * 4 and second.known[1] == 0
+
+
 def test_first_cycle():
     # BUF of a zero constant into a zero destination does not change it, so only the
     # full-evaluation cycle makes the NOT after it run.

@@ -55,3 +55,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis, and functional mode holds scan_en and test_mode low"
+
+# The exchange has no reset synchronizer and its clock gates take scan_en, so test_mode,
+# which the partitions share as a port, is read by nothing here.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partitions share one test port list; the exchange has no synchronizer or test mux for test_mode to hold"

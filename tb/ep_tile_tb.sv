@@ -43,6 +43,7 @@ module ep_tile_tb;
   bit          clocks_ready;
   bit          bench_done;
   int          errors;
+  int          eng_clock;
 
   // Program image
 
@@ -307,6 +308,7 @@ module ep_tile_tb;
   bit          result_lost  [TAGS];
   logic [31:0] result_rdata [TAGS];
   real         result_time  [TAGS];
+  int          result_clock [TAGS];
   int          result_waits [TAGS];
 
   // rising edges since the fabric reset pin was released
@@ -383,6 +385,7 @@ module ep_tile_tb;
         ahb_hsize  <= pick.size;
         if (ready) begin
           ahb_data       = pick;
+          result_clock[pick.tag] = eng_clock;
           ahb_data_valid = 1'b1;
           ahb_data_first = 1'b1;
           ahb_held_valid = 1'b0;
@@ -538,10 +541,11 @@ module ep_tile_tb;
   int          eng_extra_cycle;
   int          eng_extra_k;
   int          eng_guard;
+  int          eng_allowed;
+  bit          eng_paced;
   int          eng_warm;
   bit          eng_trace;
   int          eng_target;
-  int          eng_clock;
   int          eng_cycle;
   int          eng_started;
   bit          eng_early;
@@ -550,8 +554,8 @@ module ep_tile_tb;
   int          eng_steps_seen;
   int          eng_run_clock;
   int          eng_refractory;
-  int          eng_hold_from;
-  int          eng_hold_to;
+  int          eng_low_from[$];
+  int          eng_low_to[$];
   logic [7:0]  eng_v1;
   logic [7:0]  eng_v2;
   bit          eng_f1;
@@ -591,8 +595,8 @@ module ep_tile_tb;
     eng_steps_seen = 0;
     eng_run_clock  = -1;
     eng_refractory = 0;
-    eng_hold_from  = 0;
-    eng_hold_to    = -1;
+    eng_low_from.delete();
+    eng_low_to.delete();
     eng_v1         = cyc_step;
     eng_v2         = cyc_step;
     eng_f1         = 1'b0;
@@ -643,7 +647,7 @@ module ep_tile_tb;
       if (eng_cycle >= 0)
         close_cycle();
       if (eng_cycle >= 0 && eng_last == steps && eng_started > eng_cycle + 1
-          && shown != eng_last_clock + 1 && eng_check)
+          && !eng_paced && shown != eng_last_clock + 1 && eng_check)
         fail($sformatf("cycle %0d did not follow its full-length predecessor without a gap",
                        eng_cycle + 1));
       if (eng_cycle >= 0 && eng_cycle + 1 < CYCLE_SLOTS)
@@ -672,27 +676,53 @@ module ep_tile_tb;
     eng_steps_seen = eng_steps_seen + 1;
 
     // cyc_idle is low in the clocks issuing steps 0 to 3 and in a full-evaluation cycle
-    if (eng_cycle == 0 && eng_i2 !== 1'b0)
+    if (eng_cycle == 0 && eng_check && eng_i2 !== 1'b0)
       fail($sformatf("cyc_idle high in the full-evaluation cycle at step %0d", s));
     else if (s <= 3 && eng_i2 !== 1'b0)
       fail($sformatf("cyc_idle high in the clock issuing step %0d of cycle %0d", s, eng_cycle));
 
-    // An ungated step keeps cyc_idle low from its EV stage until the hold-off count has run
-    // out, HOLDOFF clocks after its write-back.
-    if (eng_check && eng_i2 === 1'b1 && shown >= eng_hold_from && shown <= eng_hold_to)
-      fail($sformatf("cyc_idle high at step %0d of cycle %0d, within HOLDOFF of an ungated step",
-                     s, eng_cycle));
-    if (eng_cycle >= 0 && eng_cycle < cycles && s <= steps
-        && open_image[eng_cycle * (steps + 1) + s] != 0) begin
-      if (eng_hold_to < shown)
-        eng_hold_from = shown + 3;
-      eng_hold_to = shown + holdoff + 4;
+    if (s == 0 && eng_cycle < cycles)
+      add_idle_windows(eng_cycle, shown);
+    for (int i = eng_low_to.size() - 1; i >= 0; i--) begin
+      if (eng_check && eng_i2 === 1'b1 && shown >= eng_low_from[i] && shown <= eng_low_to[i]) begin
+        fail($sformatf("cyc_idle high at step %0d of cycle %0d, while an ungated step has work",
+                       s, eng_cycle));
+        break;
+      end
     end
+    for (int i = eng_low_to.size() - 1; i >= 0; i--)
+      if (eng_low_to[i] < shown) begin
+        eng_low_from.delete(i);
+        eng_low_to.delete(i);
+      end
 
     if (eng_cycle >= 0 && eng_cycle < cycles && s <= steps) begin
       index = eng_cycle * (steps + 1) + s + 1;
       eng_xin_slot[(eng_clock + 3) % 16]  = index;
       eng_xout_slot[(eng_clock + 7) % 16] = index;
+    end
+  endtask
+
+  // cyc_idle stays low for every ungated step of the cycle that starts in clock start, until
+  // its hold-off has run out HOLDOFF clocks after its write-back. It falls two clocks after
+  // the step's EV stage, through the cluster's status register and the port register, or
+  // sooner when its work was known earlier: from the start of the cycle for a change bit of
+  // the last cycle or an always level, and 6 clocks after the write-back of a change in this
+  // cycle.
+  task automatic add_idle_windows(input int c, input int start);
+    logic [31:0] word;
+    int          from;
+    for (int u = 0; u <= steps; u++) begin
+      word = open_image[c * (steps + 1) + u];
+      if (word[3:0] != 0) begin
+        from = u + 6;
+        if (word[15:8] == 8'hFF)
+          from = 0;
+        else if (int'(word[15:8]) + 11 < from)
+          from = int'(word[15:8]) + 11;
+        eng_low_from.push_back(start + from);
+        eng_low_to.push_back(start + u + holdoff + 4);
+      end
     end
   endtask
 
@@ -773,7 +803,7 @@ module ep_tile_tb;
 
       if (eng_run_clock < 0 && eng_started < eng_target)
         eng_run_clock = eng_clock;
-      cyc_run <= (eng_started < eng_target);
+      cyc_run <= (eng_started < eng_target) && (eng_started < eng_allowed);
 
       if (eng_cycle == eng_target - 1 && eng_clock - eng_last_clock > 12) begin
         close_cycle();
@@ -1046,9 +1076,24 @@ module ep_tile_tb;
     read_check(REG_STATUS, 32'h5, 32'hF, "STATUS after the load");
     write_ok(REG_CTRL, 32'h1);
     @(posedge eval_clk);
+    eng_paced = flags[4];
+    if (eng_paced)
+      eng_allowed = 1;
     engine_start(cycles, mode, 1'b1);
     budget = (cycles + 2) * (steps + 64) + 400;
-    if (traffic == 0) begin
+    if (eng_paced) begin
+      // one cycle at a time, with EVALS read after each
+      for (int n = 0; n < cycles && !eng_done; n++) begin
+        eng_allowed = n + 1;
+        while (!eng_done && !(eng_cycle == n && eng_clock - eng_last_clock > 10))
+          @(posedge eval_clk);
+        read_check(REG_EVALS, 32'(16 * opened_through(n)), '1,
+                   $sformatf("EVALS after cycle %0d", n));
+      end
+      eng_allowed = CYCLE_SLOTS;
+      eng_paced   = 1'b0;
+      wait_engine(budget, program_name);
+    end else if (traffic == 0) begin
       wait_engine(budget, program_name);
     end else if (traffic == 4) begin
       // ENABLE cleared in the last cycle: memory reads are refused until STATUS.HALTED
@@ -1110,6 +1155,15 @@ module ep_tile_tb;
     end
     check_expect(program_name);
   endtask
+
+  // Steps that clusters did not gate in cycles 0 to n
+  function automatic int opened_through(input int n);
+    int count;
+    count = 0;
+    for (int i = 0; i < (n + 1) * (steps + 1); i++)
+      count += $countones(open_image[i][3:0]);
+    return count;
+  endfunction
 
   // Register values after a reset of the eval domain
   task automatic check_eval_reset_values(input string what);
@@ -1432,7 +1486,7 @@ module ep_tile_tb;
         $display("FIGURE quiet_cycle_last_step_max %0d", worst);
     end
 
-    if (test == "exchange")
+    if (program_name == "exchange")
       check_exchange_latency();
 
     check_write_sets_full();
@@ -1458,6 +1512,71 @@ module ep_tile_tb;
                        eng_xout_clock[second] - eng_xout_clock[first]));
     end
     $display("FIGURE exchange_dependency_clocks %0d", eng_xout_clock[10] - eng_xout_clock[5]);
+  endtask
+
+  // STATUS.HALTED may rise only after the outbound bits of the last step have been on xout,
+  // in clock 9 after the step was issued. A register read samples the tile a fixed number of
+  // eval clocks after the clock in which the master presents it, because the two clocks keep
+  // their phase. That number is found from a CLOCKS read while steps issue, and each trial then
+  // presents a STATUS read that samples 8 to 11 clocks after the last step of a cycle that
+  // ENABLE no longer follows.
+  task automatic check_halted_timing();
+    int    tag;
+    int    latency;
+    int    first;
+    int    last;
+    int    target;
+    int    after;
+    int    rise;
+    string line;
+
+    write_ok(REG_CTRL, 32'h2);
+    write_ok(REG_CTRL, 32'h1);
+    @(posedge eval_clk);
+    engine_start(1, MODE_PLAIN, 1'b0);
+    while (eng_cycle < 0)
+      @(posedge eval_clk);
+    first = eng_cycle_start[0] - 1;
+    ahb_issue(REG_CLOCKS, 1'b0, '0, 3'b010, 1'b1, 1'b1, tag);
+    ahb_wait(tag);
+    latency = first + int'(result_rdata[tag]) - result_clock[tag];
+    if (result_error[tag] || result_rdata[tag] == 0 || int'(result_rdata[tag]) > steps)
+      fail($sformatf("CLOCKS read during a cycle: %08h", result_rdata[tag]));
+    wait_engine(steps + 400, "cycle before the HALTED trials");
+
+    line = "";
+    rise = 99;
+    for (int trial = 0; trial < 4; trial++) begin
+      write_ok(REG_CTRL, 32'h1);
+      repeat (1 + trial % 2) @(posedge eval_clk);
+      engine_start(1, MODE_PLAIN, 1'b0);
+      while (eng_cycle < 0)
+        @(posedge eval_clk);
+      first = eng_cycle_start[0] - 1;
+      last = first + steps;
+      write_ok(REG_CTRL, 32'h0);
+      target = last + 8 + 2 * (trial / 2) - latency;
+      @(posedge fabric_clk);
+      if (eng_clock + 1 > target)
+        fail($sformatf("HALTED trial %0d: ENABLE cleared too late in the cycle", trial));
+      while (eng_clock + 1 < target)
+        @(posedge fabric_clk);
+      ahb_issue(REG_STATUS, 1'b0, '0, 3'b010, 1'b1, 1'b1, tag);
+      ahb_wait(tag);
+      after = result_clock[tag] + latency - last;
+      line = {line, $sformatf(" %0d:%0d", after, result_rdata[tag][0])};
+      if (result_error[tag])
+        fail("STATUS read after the last step answered ERROR");
+      else if (result_rdata[tag][0] && after <= 9)
+        fail($sformatf("STATUS.HALTED read 1 %0d clocks after the last step was issued", after));
+      else if (result_rdata[tag][0] && after < rise)
+        rise = after;
+      wait_engine(steps + 400, "HALTED trial");
+      wait_halted("HALTED trial");
+    end
+    $display("HALTED after the last step (clocks:value):%s, read latency %0d clocks", line,
+             latency);
+    $display("FIGURE halted_rise_clocks %0d", rise);
   endtask
 
   // loadback: load, read back, reload, refused transfers, IDLE and back-to-back transfers
@@ -1827,6 +1946,8 @@ module ep_tile_tb;
     eng_extra_cycle = -1;
     eng_extra_k     = -1;
     eng_guard       = 0;
+    eng_allowed     = CYCLE_SLOTS;
+    eng_paced       = 1'b0;
     eng_trace       = $test$plusargs("trace");
     engine_clear_slots();
 
@@ -1884,7 +2005,8 @@ module ep_tile_tb;
     else if (test == "reset_both")
       test_resets(RESET_BOTH, RESET_BOTH);
     else if (test == "workload" || test == "gating" || test == "first_cycle" || test == "endreq"
-             || test == "quiet" || test == "holdoff" || test == "always" || test == "exchange")
+             || test == "quiet" || test == "holdoff" || test == "always" || test == "exchange"
+             || test == "tracker")
       test_program(1'b1);
     else
       fail($sformatf("unknown test %s", test));
@@ -1895,6 +2017,18 @@ module ep_tile_tb;
       read_program(program_name);
       test_program(1'b0);
     end
+
+    // programs loaded over the one before them, named after the test and numbered from 1
+    for (int n = 1; flags[3] && total_errors() == 0; n++) begin
+      program_name = $sformatf("%s_%0d", test, n);
+      read_program(program_name);
+      watchdog_ns = watchdog_ns + 60.0 * real'(load_pairs + expect_pairs)
+                    + 6.0 * real'((cycles + 2) * (steps + 64));
+      test_program(1'b0);
+    end
+
+    if (test == "tracker" && total_errors() == 0)
+      check_halted_timing();
 
     repeat (8) @(posedge fabric_clk);
     finish_bench();

@@ -3,10 +3,12 @@ if {$::env(LEVEL) eq "ep_tile"} {
   source $::env(FLOW_DIR)/ep_tile/load.tcl
   proc read_level_constraints {} { read_tile_constraints }
   set layers {-signal M2-M7 -clock M4-M7}
+  set incremental 0
 } else {
   source $::env(FLOW_DIR)/scripts/load.tcl
   proc read_level_constraints {} { read_constraints }
   set layers {-signal M2-M6 -clock M4-M6}
+  set incremental 1
 }
 
 read_db $build/5_route.odb
@@ -28,10 +30,13 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Changed nets get global route estimates, the rest keep their extracted parasitics.
+# Changed nets get global route estimates, the rest keep their extracted parasitics. The
+# tile is routed again by CUGR afterwards, since FastRoute cannot detour its nets (run t1).
 remove_fillers
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-global_route -start_incremental
+if {$incremental} {
+  global_route -start_incremental
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 100
 detailed_placement
@@ -71,7 +76,11 @@ dict for {name net} $changed {
   }
 }
 puts "eco: [dict size $changed] nets to reroute"
-global_route -end_incremental
+if {$incremental} {
+  global_route -end_incremental
+} else {
+  global_route -use_cugr
+}
 detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"
