@@ -54,3 +54,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis, and functional mode holds scan_en and test_mode low"
+
+# The cluster's clock gates take scan_en and its resets arrive synchronized, so the shared
+# test_mode port is read by nothing here.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partitions share one test port list; the cluster has no synchronizer or test mux for test_mode to hold"

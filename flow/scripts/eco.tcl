@@ -37,8 +37,12 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {$incremental} {
   global_route -start_incremental
 }
+# Routed wires put some long nets over the 320 ps slew limit (up to 548 ps in the
+# exchange's first sign-off), and sign-off read hold 3.5 ps under the flow's, so slew is
+# repaired first and hold keeps 10 ps.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 100
 detailed_placement
 global_connect
 

@@ -1,0 +1,103 @@
+name,figure,value
+ep_cluster,bench_always_cycle1_last_step,31
+ep_cluster,bench_always_cycle2_last_step,31
+ep_cluster,bench_always_cycle3_last_step,31
+ep_cluster,bench_endreq_restart_gap_cycle2_clocks,8
+ep_cluster,bench_endreq_restart_gap_cycle4_clocks,8
+ep_cluster,bench_exchange_dependency_clocks,5
+ep_cluster,bench_first_step_latency_clocks,5
+ep_cluster,bench_holdoff_cycle1_last_step,31
+ep_cluster,bench_holdoff_cycle2_last_step,17
+ep_cluster,bench_holdoff_cycle3_last_step,12
+ep_cluster,bench_holdoff_restart_gap_cycle3_clocks,8
+ep_cluster,bench_lut_evals_per_cycle,64
+ep_cluster,bench_quiet_cycle10_last_step,31
+ep_cluster,bench_quiet_cycle11_last_step,31
+ep_cluster,bench_quiet_cycle1_last_step,31
+ep_cluster,bench_quiet_cycle2_last_step,31
+ep_cluster,bench_quiet_cycle3_last_step,18
+ep_cluster,bench_quiet_cycle4_last_step,31
+ep_cluster,bench_quiet_cycle5_last_step,31
+ep_cluster,bench_quiet_cycle6_last_step,31
+ep_cluster,bench_quiet_cycle7_last_step,17
+ep_cluster,bench_quiet_cycle8_last_step,31
+ep_cluster,bench_quiet_cycle9_last_step,31
+ep_cluster,bench_quiet_cycle_last_step_max,18
+ep_cluster,bench_quiet_moved_cycle10_last_step,31
+ep_cluster,bench_quiet_moved_cycle11_last_step,31
+ep_cluster,bench_quiet_moved_cycle1_last_step,31
+ep_cluster,bench_quiet_moved_cycle2_last_step,31
+ep_cluster,bench_quiet_moved_cycle3_last_step,18
+ep_cluster,bench_quiet_moved_cycle4_last_step,31
+ep_cluster,bench_quiet_moved_cycle5_last_step,31
+ep_cluster,bench_quiet_moved_cycle6_last_step,31
+ep_cluster,bench_quiet_moved_cycle7_last_step,17
+ep_cluster,bench_quiet_moved_cycle8_last_step,31
+ep_cluster,bench_quiet_moved_cycle9_last_step,31
+ep_cluster,bench_quiet_moved_restart_gap_cycle4_clocks,8
+ep_cluster,bench_quiet_moved_restart_gap_cycle8_clocks,8
+ep_cluster,bench_quiet_restart_gap_cycle4_clocks,8
+ep_cluster,bench_quiet_restart_gap_cycle8_clocks,8
+ep_cluster,cell_area_um2,3895.5
+ep_cluster,core_area_um2,33412.8
+ep_cluster,die_area_um2,34208
+ep_cluster,excepted_endpoints,0
+ep_cluster,exceptions,4
+ep_cluster,hold_slack_ns,-0.000857
+ep_cluster,period_ns,1.25
+ep_cluster,power_mw,82.4888
+ep_cluster,setup_slack_ns,0.000339
+ep_cluster,synth_cells,29818
+ep_cluster,timed_endpoints,14422
+ep_cluster,wire_length_um,410537
+ep_exchange,bench_always_cycle1_last_step,31
+ep_exchange,bench_always_cycle2_last_step,31
+ep_exchange,bench_always_cycle3_last_step,31
+ep_exchange,bench_endreq_restart_gap_cycle2_clocks,8
+ep_exchange,bench_endreq_restart_gap_cycle4_clocks,8
+ep_exchange,bench_exchange_dependency_clocks,5
+ep_exchange,bench_first_step_latency_clocks,5
+ep_exchange,bench_holdoff_cycle1_last_step,31
+ep_exchange,bench_holdoff_cycle2_last_step,17
+ep_exchange,bench_holdoff_cycle3_last_step,12
+ep_exchange,bench_holdoff_restart_gap_cycle3_clocks,8
+ep_exchange,bench_lut_evals_per_cycle,64
+ep_exchange,bench_quiet_cycle10_last_step,31
+ep_exchange,bench_quiet_cycle11_last_step,31
+ep_exchange,bench_quiet_cycle1_last_step,31
+ep_exchange,bench_quiet_cycle2_last_step,31
+ep_exchange,bench_quiet_cycle3_last_step,18
+ep_exchange,bench_quiet_cycle4_last_step,31
+ep_exchange,bench_quiet_cycle5_last_step,31
+ep_exchange,bench_quiet_cycle6_last_step,31
+ep_exchange,bench_quiet_cycle7_last_step,17
+ep_exchange,bench_quiet_cycle8_last_step,31
+ep_exchange,bench_quiet_cycle9_last_step,31
+ep_exchange,bench_quiet_cycle_last_step_max,18
+ep_exchange,bench_quiet_moved_cycle10_last_step,31
+ep_exchange,bench_quiet_moved_cycle11_last_step,31
+ep_exchange,bench_quiet_moved_cycle1_last_step,31
+ep_exchange,bench_quiet_moved_cycle2_last_step,31
+ep_exchange,bench_quiet_moved_cycle3_last_step,18
+ep_exchange,bench_quiet_moved_cycle4_last_step,31
+ep_exchange,bench_quiet_moved_cycle5_last_step,31
+ep_exchange,bench_quiet_moved_cycle6_last_step,31
+ep_exchange,bench_quiet_moved_cycle7_last_step,17
+ep_exchange,bench_quiet_moved_cycle8_last_step,31
+ep_exchange,bench_quiet_moved_cycle9_last_step,31
+ep_exchange,bench_quiet_moved_restart_gap_cycle4_clocks,8
+ep_exchange,bench_quiet_moved_restart_gap_cycle8_clocks,8
+ep_exchange,bench_quiet_restart_gap_cycle4_clocks,8
+ep_exchange,bench_quiet_restart_gap_cycle8_clocks,8
+ep_exchange,cell_area_um2,3313.8
+ep_exchange,core_area_um2,29644.1
+ep_exchange,die_area_um2,30600
+ep_exchange,excepted_endpoints,0
+ep_exchange,exceptions,4
+ep_exchange,hold_slack_ns,-0.003463
+ep_exchange,period_ns,1.25
+ep_exchange,power_mw,49.5073
+ep_exchange,setup_slack_ns,0.010456
+ep_exchange,synth_cells,32640
+ep_exchange,timed_endpoints,4248
+ep_exchange,wire_length_um,409691

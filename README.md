@@ -15,50 +15,47 @@ it (mirrored), the hub west of the band, ring stage 1 and stage 2 in the north a
 
 ## Targets and results
 
-Revision A is at its first full placement. Nothing is routed yet, so no level is signed off.
-Figures come from commit 2439307 unless a row says otherwise; timing is at the slow corner with
-placement parasitics and rests on the SRAMs' typical-only views (estimates).
+Revision A has been routed to GDS at the partition level. The cluster and the exchange are routed,
+repaired by ECO on their extracted parasitics, filled and streamed, and each has had one whole
+`signoff run`; the tile is not routed yet, so no level is signed off. Figures of the routed
+partitions come from the layout built at commit 7bdd414 (runs r1, signoff runs under
+`build/signoff/<level>`); placement figures of the tile from commit 2439307 (run p2). SRAM timing
+rests on typical-only views, so every slack is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| lanes per cluster | planned 16, 12 to 24 accepted | 16 (`LANES`), the count the throughput needs | synthesis, p1 |
-| throughput | 64 LUT4 evaluations a clock (51 G/s) | 64.0 a clock, 51.2 G/s | bench `+test=workload`, commit 438d88c |
-| eval clock | 1.25 ns at SS with OCV, 38 ps uncertainty | placed WNS: cluster +58.1 ps, exchange +9.0 ps, tile +171.4 ps (TNS 0) | p2 |
-| hold | 8 ps uncertainty, checked at FF | not judged before the clock tree | |
-| utilization | cluster 46%, exchange 44% (within 2 points) | cluster 45.2%, exchange 44.2% after placement, before the clock tree | p2 |
-| outline | height about 1.2 times width | 414.2 x 496.3 um, 1.198 | p2 |
-| plain channels | at most 12 um | 11.8 to 12.0 um | p2 |
-| south strip | at least 20 um | 20.26 um | p2 |
-| SLVT share | at most 28% at every level | cluster 13.8%, exchange 0.03%, tile 3.7% | p2 |
-| cells | cluster 20,500, exchange 20,900, top 9,000 (estimates) | 29,818, 32,640, 4,076 after synthesis | p1 |
-| exchange latency | at most 6 clocks | 5 clocks | bench `+test=exchange`, commit 438d88c |
-| ring | exactly two flop stages | two stages, checked every clock of every bench run | bench, commit 438d88c |
-| skew, insertion delay | at most 100 ps, 595 ps | cluster tree alone: 300 ps mean insertion, 70 ps spread (estimate); flat figures not measured | c1, commit d1061dc |
-| static IR drop | at most 3% per rail | not run yet | |
-| port budgets | exchange 0.5 ns, ring 0.625, AHB 1.125, cycle control 0.625 | constrained (early check passes); slack not judged flat yet | CI |
+| lanes per cluster | 12 to 24 | 16, the count the throughput needs | p1 |
+| throughput | 64 LUT4 evaluations a clock (51 G/s) | 64.0 a clock | bench, commit 7bdd414 |
+| eval clock, setup | 1.25 ns at SS, 5% OCV, 38 ps uncertainty | routed: cluster +0.3 ps, exchange +16.0 ps (flow extraction); sign-off setup passes on both | r1 |
+| hold | checked at FF | cluster -0.9 ps at 3 endpoints, exchange -3.5 ps at 1 (sign-off), listed as pending | r1 |
+| utilization | cluster 46%, exchange 44% (within 2 points) | routed: 46.33%, 44.73% (own check) | r1 |
+| SLVT share | at most 28% at every level | routed: cluster 13.45%, exchange 0.41%; tile 3.7% placed | r1, p2 |
+| outline, channels, south strip | 1.2 x width, at most 12 um, at least 20 um | 414.2 x 496.3 um, 11.8 to 12.0 um, 20.26 um | p2 |
+| mutants | 26 of 30 and 14 of 20 | tile bench: 27 of 30 and 19 of 20 (CI); exchange's own draw 25 of 30 | commit 7bdd414 |
+| coverage | 90% of lines and branches | 98.7% and 98.0%, in CI | commit 7bdd414 |
+| skew, insertion | at most 100 ps, 595 ps | cluster tree 300 ps mean insertion; cluster port registers up to 95 ps from the mean (pending); flat not measured | r1 |
+| static IR drop | 3% per rail | sign-off ir passes on both partitions; summed check not run (tile not routed) | r1 |
+| DRC, LVS | clean | both partitions pass drc, lvs and routing | r1 |
 
 ## Status
 
-Closed at this stage (revision A, trial netlist):
-- full-size RTL at 16 lanes, with its specification, reference model and review table;
-- the bench passes all ten runs on the RTL (`signoff run signoff/ep_tile.toml --only bench`);
-- every level is synthesized and placed on its designed floorplan with scan flops and clock
-  gates, and meets setup at the slow corner after placement (run p2);
-- the early constraint check (`signoff run ... --early`) passes on every level, and the
-  project's floorplan and scan check passes on every placed level.
+Closed: RTL frozen at the content of commit 53f15db (unchanged since; the freeze is named here at
+commit 7bdd414), bench and mutants in CI, coverage in CI, both partitions routed to GDS with their
+abstracts, own checks of scan shift, reset X, utilization, SLVT, channels, ring stages, summed
+IR and flat timing and clock written and seen to fail on their fault cases.
 
-Open:
-- the mutation score of the bench: the drawn set catches 19 of 30 mutants against a bar of 26
-  (the control set passes), and the row in `signoff/pending` names the survivors;
-- clock trees (tried on the cluster only, run c1: 300 ps mean insertion, 70 ps spread), hold,
-  routing, GDS, and every sign-off check after placement (slack with extracted parasitics,
-  DRC, LVS, power, IR drop), coverage, the scan shift simulation and flat timing;
+Open (signoff/pending lists each miss with its figure):
+- exchange: 165 slew misses after routing (worst 548 ps), one hold miss of 3.5 ps, its own
+  mutant draw at 25 of 30; cluster: hold -0.9 ps at three endpoints, port-register skew up to
+  95 ps; the ECO stage now repairs slew and keeps 10 ps of hold, and has not been rerun;
+- the cluster's whole run was read up to drc (mutants still running when these figures were taken);
+- the tile: clock lines, CUGR global route and ECO written and tried on trial views (run t1), not
+  yet routed; flat timing, flat clock, channels, ring and summed IR checks not yet run on finals;
+- derived outlines: cells plus macros give 33,654 um2 for 46% in the cluster and 30,132 um2 for
+  44% in the exchange, against cores of 33,413 and 29,644 um2 (kept, within 2 points);
 - revision B.
 
-The cell counts are above the plan's estimates (29,818, 32,640 and 4,076 after synthesis against
-20,500, 20,900 and 9,000); `doc/plan.rst` explains why and corrects the planned sizes. The landing
-check `make ci` took 24 to 27 minutes on 15 cores from an empty build folder, most of it the mutation
-check.
+The landing check `make ci` passed in 31 minutes at commit 7bdd414 on a loaded machine.
 
 ## Using it
 
@@ -71,7 +68,9 @@ cache folder on a workstation, never committed). The test command is `make ci`, 
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks (the test command): model self-test, bench, mutants, the cluster through placement with its checks, synthesis and the early constraint check of every level, the floorplan check and its fault cases |
-| `make place-ep_cluster`, `make place-ep_exchange`, `make place-ep_tile` | one level through placement; each stage reruns only when its inputs' content changed |
+| `make gds-ep_cluster`, `make gds-ep_exchange`, `make gds-ep_tile` | one level to GDS; each stage reruns only when its inputs' content changed |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in build/handoff |
+| `make signoff` | every level rebuilt, signed off, then the project's own checks |
 | `signoff run signoff/ep_tile.toml` | the sign-off of a level (also `ep_cluster`, `ep_exchange`) |
 
 The specification is in `doc/interface.rst` (ports, registers, behaviour) and `doc/plan.rst`
