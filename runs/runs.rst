@@ -100,4 +100,35 @@ Hold is read at the fast corner with ideal clocks before the clock tree, so it i
      - not routed
      - 46.1%
 
-Other records: m1-mutants.rst (the bench's mutation check and the landing check's time).
+   * - r1-cluster
+     - 7bdd414
+     - ep_cluster
+     - GDS, whole sign-off
+     - +0.3
+     - 0
+     - -0.9 (3 endpoints, sign-off)
+     - 0
+     - 0
+     - 46.33%
+   * - r1-exchange
+     - 7bdd414
+     - ep_exchange
+     - GDS, whole sign-off
+     - +16.0
+     - 0
+     - -3.5 (1 endpoint, sign-off)
+     - 0
+     - 0
+     - 44.73%
+   * - t1-tile
+     - 4b283d0 (trial views)
+     - ep_tile
+     - clock tree, global route
+     - +102.6
+     - 0
+     - +14.6
+     - 0 (CUGR)
+     - not routed
+     - 414.2 x 496.3 um
+
+Other records: m1-mutants.rst (the bench's mutation check and the landing check's time), t1-tile-clock.rst, r1-partitions-route.rst (with r1-exchange-route.png). The tile bench's mutants now reach 27 of 30 and 19 of 20 in control at commit 7bdd414.

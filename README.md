@@ -10,6 +10,8 @@ registers and the trace ring's two flop stages. The tile holds 59 SRAMs.
 
 ![placed tile](runs/p2-tile-place.png)
 
+The routed exchange (run r1) is in runs/r1-exchange-route.png.
+
 The placed tile (run p2): clusters 0 and 1 north of the exchange band, clusters 2 and 3 south of
 it (mirrored), the hub west of the band, ring stage 1 and stage 2 in the north and south strips.
 
@@ -31,7 +33,7 @@ rests on typical-only views, so every slack is an estimate.
 | utilization | cluster 46%, exchange 44% (within 2 points) | routed: 46.33%, 44.73% (own check) | r1 |
 | SLVT share | at most 28% at every level | routed: cluster 13.45%, exchange 0.41%; tile 3.7% placed | r1, p2 |
 | outline, channels, south strip | 1.2 x width, at most 12 um, at least 20 um | 414.2 x 496.3 um, 11.8 to 12.0 um, 20.26 um | p2 |
-| mutants | 26 of 30 and 14 of 20 | tile bench: 27 of 30 and 19 of 20 (CI); exchange's own draw 25 of 30 | commit 7bdd414 |
+| mutants | 26 of 30 and 14 of 20 | tile bench: 27 of 30 and 19 of 20 (CI); own draws: cluster 23 and 13, exchange 25 of 30 | commit 7bdd414, r1 |
 | coverage | 90% of lines and branches | 98.7% and 98.0%, in CI | commit 7bdd414 |
 | skew, insertion | at most 100 ps, 595 ps | cluster tree 300 ps mean insertion; cluster port registers up to 95 ps from the mean (pending); flat not measured | r1 |
 | static IR drop | 3% per rail | sign-off ir passes on both partitions; summed check not run (tile not routed) | r1 |
@@ -39,8 +41,8 @@ rests on typical-only views, so every slack is an estimate.
 
 ## Status
 
-Closed: RTL frozen at the content of commit 53f15db (unchanged since; the freeze is named here at
-commit 7bdd414), bench and mutants in CI, coverage in CI, both partitions routed to GDS with their
+Closed: RTL freeze at commit 7bdd414 (the RTL itself is unchanged since 53f15db; every later RTL
+change needs a reason from a report, a review or a failing test), bench and mutants in CI, coverage in CI, both partitions routed to GDS with their
 abstracts, own checks of scan shift, reset X, utilization, SLVT, channels, ring stages, summed
 IR and flat timing and clock written and seen to fail on their fault cases.
 
@@ -48,7 +50,7 @@ Open (signoff/pending lists each miss with its figure):
 - exchange: 165 slew misses after routing (worst 548 ps), one hold miss of 3.5 ps, its own
   mutant draw at 25 of 30; cluster: hold -0.9 ps at three endpoints, port-register skew up to
   95 ps; the ECO stage now repairs slew and keeps 10 ps of hold, and has not been rerun;
-- the cluster's whole run was read up to drc (mutants still running when these figures were taken);
+- both partitions' own mutant draws are below the bar (cluster 23 of 30 and 13 of 20, exchange 25 of 30);
 - the tile: clock lines, CUGR global route and ECO written and tried on trial views (run t1), not
   yet routed; flat timing, flat clock, channels, ring and summed IR checks not yet run on finals;
 - derived outlines: cells plus macros give 33,654 um2 for 46% in the cluster and 30,132 um2 for
