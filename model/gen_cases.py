@@ -628,8 +628,7 @@ def crossbar_variant(variant):
     # each received bit picks a source from every group of four sources at least once.
     # One level per cluster runs in every cycle.
     name = "exchange_%d" % (variant + 1)
-    flags = FLAG_NEXT_PROGRAM if variant + 1 < CROSSBAR_VARIANTS else 0
-    prog = Program(name, 1014 + variant, steps=15, cycles=4, flags=flags)
+    prog = Program(name, 1014 + variant, steps=15, cycles=4, flags=FLAG_NEXT_PROGRAM)
     prog.read_back_all = variant == 0
     rng = random.Random(1014)
     steps = prog.steps
@@ -661,8 +660,63 @@ def crossbar_variant(variant):
     return prog
 
 
+# Selects that the four variants leave to chance, and a level that a wrong decode would open
+TARGET_GATED_STEP = 10
+TARGET_GATED_HALF = 75
+TARGET_PORTS = [(41, ("res", 0, 7)), (42, ("in", 53)), (45, ("in", 0))]
+TARGET_RECEIVER = (1, 6)
+TARGET_GROUP = [("res", 2, 4), ("res", 2, 5), ("res", 2, 7)]
+
+
+def crossbar_targets():
+    # The last variant again with a few changes, loaded after it. Cluster 0 puts a level of one
+    # step that reads only half-word 75 after a step that writes half-word 0x5B, so the level
+    # stays gated, although the step in front of it changes its half in every cycle. Lane 15 of
+    # most of its steps buffers a result bit of the step before through operand pair B. Words 0
+    # to 4 send fixed sources to ports 41, 42 and 45, and received bit 6 of cluster 1 takes
+    # result bits 4, 5 and 7 of cluster 2 in turn, next to bit 6 in the same group of four.
+    base = crossbar_variant(CROSSBAR_VARIANTS - 1)
+    prog = crossbar_variant(CROSSBAR_VARIANTS - 1)
+    prog.name = "exchange_%d" % (CROSSBAR_VARIANTS + 1)
+    prog.seed = 1014 + CROSSBAR_VARIANTS
+    prog.flags = 0
+    prog.read_back_all = True
+    prog.base = base
+    steps = prog.steps
+    rng = random.Random(prog.seed)
+
+    gated = TARGET_GATED_STEP
+    below = sorted(rng.sample(range(len(CONSTANTS), 0x5B), gated - 1))
+    above = sorted(rng.sample([h for h in range(0x5C, m.HALVES)
+                               if h >> 1 != TARGET_GATED_HALF >> 1], steps - gated + 1))
+    d = prog.allocate(0, below + [0x5B] + above)
+    prog.levels(0, [0, gated, gated + 1])
+    prog.always[0] = {0, gated + 1}
+    prog.empty_mask[0] = {0, gated + 1}
+    prog.lanes[0] = {}
+    prog.rcv[0] = set()
+    h = TARGET_GATED_HALF
+    prog.put(0, gated, [lane(XOR, (h, i), (h, 16 + i)) for i in range(16)], rcv=True)
+    for s in range(steps + 1):
+        if s == gated:
+            continue
+        source = d[s - 1] if s >= 5 else d[steps - 4 + s]
+        lanes = [lane(BUF, (source, 16 + i)) for i in range(16)]
+        if s >= 6 and s - 1 != gated:
+            lanes[15] = lane(truth(lambda a, b, c, x: x), None, None, None, (d[s - 1], s % 15))
+        prog.put(0, s, lanes, rcv=s >= 4)
+
+    for k in range(5):
+        for port, src in TARGET_PORTS:
+            prog.fields[k][64 + port] = prog.source(src)
+    cluster, bit = TARGET_RECEIVER
+    for k in range(steps - 3):
+        prog.fields[k][16 * cluster + bit] = prog.source(TARGET_GROUP[k % len(TARGET_GROUP)])
+    return prog
+
+
 def crossbar():
-    return [crossbar_variant(v) for v in range(CROSSBAR_VARIANTS)]
+    return [crossbar_variant(v) for v in range(CROSSBAR_VARIANTS)] + [crossbar_targets()]
 
 
 def reset():
@@ -1070,7 +1124,12 @@ def check_intent(prog, load, tile, results):
         full, _ = run(load, prog, [None] * prog.cycles)
         ok = (snapshot(full) != snapshot(tile)
               and [r.last_step for r in results] == [23, 17, 23, 3, 20])
-    elif name == "quiet":
+    elif name == "quiet_1":
+        ok = (all(ran(results, 2, x) == ([24, 25, 26, 27] if x == 0 else [])
+                  for x in range(m.CLUSTERS))
+              and all(results[c].last_open < 0 and results[c].last_change < 0 for c in (3, 7))
+              and all(ran(results, 5, x) == [28, 29, 30, 31] for x in range(m.CLUSTERS)))
+    elif name in ("quiet", "quiet_moved"):
         ok = (all(1 in ran(results, 1, c) for c in range(m.CLUSTERS))
               and all(results[c].last_open < 0 and results[c].last_change < 0 for c in (3, 7))
               and all(ran(results, 2, x) == [24, 25, 26, 27] for x in range(m.CLUSTERS))
@@ -1086,6 +1145,11 @@ def check_intent(prog, load, tile, results):
                  for c in later)
     elif name == "exchange":
         ok = all(10 in ran(results, c, 1) and 15 in ran(results, c, 2) for c in later)
+    elif name == "exchange_%d" % (CROSSBAR_VARIANTS + 1):
+        every = [s for s in range(prog.steps + 1) if s != TARGET_GATED_STEP]
+        ok = (all(ran(results, c, 0) == every for c in later)
+              and all(ran(results, c, x) == list(range(prog.steps + 1))
+                      for c in later for x in range(1, m.CLUSTERS)))
     elif name.startswith("exchange_"):
         ok = tile.evals == 64 * tile.clocks
     elif name == "tracker_%d" % TRACKER_VARIANTS:
@@ -1202,25 +1266,40 @@ def changed_units(load, before):
     return kept
 
 
-def renamed(prog, name, seed):
+def renamed(prog, name, seed, pinned=None):
     """prog with the net-store words of each cluster moved by an increasing map, into the upper
     three quarters of the net store, where the other programs write little.
 
     Gating, results and the order of destinations stay as they are, so only the half-words
     change. The schedule differs in macro 0 alone (operands and destination), so the load
-    after prog is short.
+    after prog is short. pinned maps a cluster to (half-word, new half-word): that word goes
+    where the new half-word lies, with its halves swapped if they differ in parity, which
+    needs the other half to be no destination.
     """
     copy = Program(name, seed, prog.steps, prog.cycles, prog.flags)
     rng = copy.rng
+    pinned = pinned or {}
     for c in range(m.CLUSTERS):
         used = sorted({h >> 1 for s in prog.lanes[c] for _, refs in prog.lanes[c][s]
                        for h in [r[0] for r in refs if r is not None]}
                       | {h >> 1 for h in prog.dst[c]})
-        target = sorted(rng.sample(range(m.NET_WORDS // 4, m.NET_WORDS), len(used)))
+        swap = None
+        if c in pinned:
+            old, new = pinned[c]
+            index = used.index(old >> 1)
+            lower = rng.sample(range(m.NET_WORDS // 4, new >> 1), index)
+            upper = rng.sample(range((new >> 1) + 1, m.NET_WORDS), len(used) - index - 1)
+            target = sorted(lower) + [new >> 1] + sorted(upper)
+            if (old ^ new) & 1:
+                swap = old >> 1
+                if old ^ 1 in prog.dst[c]:
+                    raise ValueError("%s: both halves of word %d are destinations" % (name, swap))
+        else:
+            target = sorted(rng.sample(range(m.NET_WORDS // 4, m.NET_WORDS), len(used)))
         word = dict(zip(used, target))
 
         def move(h):
-            return 2 * word[h >> 1] + (h & 1)
+            return 2 * word[h >> 1] + ((h ^ int(h >> 1 == swap)) & 1)
 
         copy.dst[c] = [move(h) for h in prog.dst[c]]
         copy.lanes[c] = {s: [(table, [None if r is None else (move(r[0]), r[1]) for r in refs])
@@ -1331,11 +1410,38 @@ def loadback():
 def quiet_moved():
     # The quiet program again, loaded after it, with every net-store word moved, so that its
     # change bits fall on other half-words.
-    return renamed(quiet(), "quiet_moved", 1012)
+    prog = renamed(quiet(), "quiet_moved", 1012)
+    prog.flags |= FLAG_NEXT_PROGRAM
+    return prog
 
 
-PROGRAMS = [workload, gating, first_cycle, endreq, quiet, quiet_moved, holdoff, always, exchange,
-            crossbar, reset, tracker]
+QUIET_PINNED_HALF = 130
+
+
+def quiet_pinned():
+    # The quiet program once more, loaded after the moved one, with the half-word that step 4
+    # of cluster 0 writes moved to 130. From cycle 2 to 7 inbound word 0 changes only in bits
+    # that cluster 0 alone receives, so in cycle 2 its level at steps 24 to 27 is the only work
+    # of the tile, and its change is counted only because 130 is at or below the latest
+    # write-back.
+    quiet_program = quiet()
+    prog = renamed(quiet_program, "quiet_1", 1013,
+                   pinned={0: (quiet_program.dst[0][4], QUIET_PINNED_HALF)})
+    prog.base = quiet_moved()
+    word = prog.fields[0]
+    inbound = [[word[16 * c + bit] - 64 for bit in range(16) if word[16 * c + bit] >= 64]
+               for c in range(m.CLUSTERS)]
+    alone = set(inbound[0]) - set(sum(inbound[1:], []))
+    if not alone:
+        raise ValueError("quiet_1: cluster 0 receives no inbound bit of its own")
+    flip = sum(1 << b for b in alone)
+    for c in range(2, 8):
+        prog.xin[c][0] = prog.xin[1][0] ^ flip
+    return prog
+
+
+PROGRAMS = [workload, gating, first_cycle, endreq, quiet, quiet_moved, quiet_pinned, holdoff,
+            always, exchange, crossbar, reset, tracker]
 
 
 def main():

@@ -1514,10 +1514,10 @@ module ep_tile_tb;
     $display("FIGURE exchange_dependency_clocks %0d", eng_xout_clock[10] - eng_xout_clock[5]);
   endtask
 
-  // STATUS.HALTED may rise only after the outbound bits of the last step have been on xout,
-  // in clock 9 after the step was issued. A register read samples the tile a fixed number of
-  // eval clocks after the clock in which the master presents it, because the two clocks keep
-  // their phase. That number is found from a CLOCKS read while steps issue, and each trial then
+  // STATUS.HALTED rises 11 clocks after the clock that issues the last step, once its
+  // outbound bits have been on xout and the exchange has emptied. A register read samples the
+  // tile a fixed number of eval clocks after the clock in which the master presents it, because
+  // the two clocks keep their phase. That number is found from a CLOCKS read while steps issue, and each trial then
   // presents a STATUS read that samples 8 to 11 clocks after the last step of a cycle that
   // ENABLE no longer follows.
   task automatic check_halted_timing();
@@ -1567,8 +1567,10 @@ module ep_tile_tb;
       line = {line, $sformatf(" %0d:%0d", after, result_rdata[tag][0])};
       if (result_error[tag])
         fail("STATUS read after the last step answered ERROR");
-      else if (result_rdata[tag][0] && after <= 9)
+      else if (result_rdata[tag][0] && after <= 10)
         fail($sformatf("STATUS.HALTED read 1 %0d clocks after the last step was issued", after));
+      else if (!result_rdata[tag][0] && after >= 11)
+        fail($sformatf("STATUS.HALTED read 0 %0d clocks after the last step was issued", after));
       else if (result_rdata[tag][0] && after < rise)
         rise = after;
       wait_engine(steps + 400, "HALTED trial");
