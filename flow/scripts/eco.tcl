@@ -17,6 +17,16 @@ read_level_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers {*}$layers
 set block [ord::get_db_block]
+remove_fillers
+if {$incremental} {
+  global_route -start_incremental
+}
+
+# Parasitics
+# Every net gets a placement estimate first, which the extraction then replaces for the
+# nets that it knows, so that nets which the repair creates or changes are estimated
+# rather than taken as bare wire-load models.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route.spef
 }
@@ -30,19 +40,36 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Changed nets get global route estimates, the rest keep their extracted parasitics. The
-# tile is routed again by CUGR afterwards, since FastRoute cannot detour its nets (run t1).
-remove_fillers
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-if {$incremental} {
-  global_route -start_incremental
-}
+# The tile is routed again by CUGR afterwards, since FastRoute cannot detour its nets (run t1).
 # Routed wires put some long nets over the 320 ps slew limit (up to 548 ps in the
 # exchange's first sign-off), and sign-off read hold 3.5 ps under the flow's, so slew is
 # repaired first and hold keeps 10 ps.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# The hold cells are freed only now: repair_design took them for long-wire buffers
+# (an HB1xp67 with an 840 ps slew on an exchange data net).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 100
+
+# Register clock arrivals at the slow corner, each midway between early and late
+set macros [::clock_arrival::macros]
+dict for {clock sinks} [::clock_arrival::latencies] {
+  set arrivals {}
+  dict for {pin corners} $sinks {
+    if {[[[$pin instance] cell] name] ni $macros && [dict exists $corners slow]} {
+      lappend arrivals [expr {1e12 * [dict get $corners slow]}]
+    }
+  }
+  if {![llength $arrivals]} {
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set far [llength [lmap a $arrivals {expr {abs($a - $mean) > 50.0 ? 1 : [continue]}}]]
+  puts [format "%s register arrival at the slow corner: %d sinks, min %.1f max %.1f mean %.1f ps, %d over 50 ps from the mean" \
+    $clock [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $far]
+}
+
 detailed_placement
 global_connect
 
