@@ -11,6 +11,19 @@ ep_cluster,bench_holdoff_cycle2_last_step,17
 ep_cluster,bench_holdoff_cycle3_last_step,12
 ep_cluster,bench_holdoff_restart_gap_cycle3_clocks,8
 ep_cluster,bench_lut_evals_per_cycle,64
+ep_cluster,bench_quiet_1_cycle10_last_step,31
+ep_cluster,bench_quiet_1_cycle11_last_step,31
+ep_cluster,bench_quiet_1_cycle1_last_step,31
+ep_cluster,bench_quiet_1_cycle2_last_step,31
+ep_cluster,bench_quiet_1_cycle3_last_step,18
+ep_cluster,bench_quiet_1_cycle4_last_step,31
+ep_cluster,bench_quiet_1_cycle5_last_step,31
+ep_cluster,bench_quiet_1_cycle6_last_step,31
+ep_cluster,bench_quiet_1_cycle7_last_step,17
+ep_cluster,bench_quiet_1_cycle8_last_step,31
+ep_cluster,bench_quiet_1_cycle9_last_step,31
+ep_cluster,bench_quiet_1_restart_gap_cycle4_clocks,8
+ep_cluster,bench_quiet_1_restart_gap_cycle8_clocks,8
 ep_cluster,bench_quiet_cycle10_last_step,31
 ep_cluster,bench_quiet_cycle11_last_step,31
 ep_cluster,bench_quiet_cycle1_last_step,31
@@ -62,6 +75,19 @@ ep_exchange,bench_holdoff_cycle2_last_step,17
 ep_exchange,bench_holdoff_cycle3_last_step,12
 ep_exchange,bench_holdoff_restart_gap_cycle3_clocks,8
 ep_exchange,bench_lut_evals_per_cycle,64
+ep_exchange,bench_quiet_1_cycle10_last_step,31
+ep_exchange,bench_quiet_1_cycle11_last_step,31
+ep_exchange,bench_quiet_1_cycle1_last_step,31
+ep_exchange,bench_quiet_1_cycle2_last_step,31
+ep_exchange,bench_quiet_1_cycle3_last_step,18
+ep_exchange,bench_quiet_1_cycle4_last_step,31
+ep_exchange,bench_quiet_1_cycle5_last_step,31
+ep_exchange,bench_quiet_1_cycle6_last_step,31
+ep_exchange,bench_quiet_1_cycle7_last_step,17
+ep_exchange,bench_quiet_1_cycle8_last_step,31
+ep_exchange,bench_quiet_1_cycle9_last_step,31
+ep_exchange,bench_quiet_1_restart_gap_cycle4_clocks,8
+ep_exchange,bench_quiet_1_restart_gap_cycle8_clocks,8
 ep_exchange,bench_quiet_cycle10_last_step,31
 ep_exchange,bench_quiet_cycle11_last_step,31
 ep_exchange,bench_quiet_cycle1_last_step,31
