@@ -3,12 +3,10 @@ if {$::env(LEVEL) eq "ep_tile"} {
   source $::env(FLOW_DIR)/ep_tile/load.tcl
   proc read_level_constraints {} { read_tile_constraints }
   set layers {-signal M2-M7 -clock M4-M7}
-  set incremental 0
 } else {
   source $::env(FLOW_DIR)/scripts/load.tcl
   proc read_level_constraints {} { read_constraints }
   set layers {-signal M2-M6 -clock M4-M6}
-  set incremental 1
 }
 
 read_db $build/5_route.odb
@@ -18,9 +16,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers {*}$layers
 set block [ord::get_db_block]
 remove_fillers
-if {$incremental} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 
 # Parasitics
 # Every net gets a placement estimate first, which the extraction then replaces for the
@@ -40,7 +36,8 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The tile is routed again by CUGR afterwards, since FastRoute cannot detour its nets (run t1).
+# Only the changed nets are routed again, around the routed rest. A full CUGR route of
+# the routed tile here overflowed on 206 nets and left cyc_end_req without guides (run r3).
 # Routed wires put some long nets over the 320 ps slew limit (up to 548 ps in the
 # exchange's first sign-off), and sign-off read hold 3.5 ps under the flow's, so slew is
 # repaired first and hold keeps 10 ps.
@@ -107,11 +104,7 @@ dict for {name net} $changed {
   }
 }
 puts "eco: [dict size $changed] nets to reroute"
-if {$incremental} {
-  global_route -end_incremental
-} else {
-  global_route -use_cugr
-}
+global_route -end_incremental
 detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"
