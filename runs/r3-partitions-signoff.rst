@@ -4,7 +4,8 @@ r3: partition ECO and second whole sign-off; the tile's first detailed route
 Both partitions were repaired again from their r1 routes by the ECO stage at commit 8570e7e
 (placement estimates under the extracted parasitics, slew repair, setup repair to 0 ps, then
 hold repair to 10 ps with the hold cells freed), filled, extracted and streamed, and each was
-judged by a whole ``signoff run`` (8 jobs, ``build/signoff/<level>``). The bench had gained the
+judged by a whole ``signoff run`` (8 jobs, ``build/signoff/<level>``). The routed cluster is in
+r3-cluster-route.png. The bench had gained the
 programs ``exchange_5`` and ``quiet_1``. Slack figures rest on the SRAMs' typical-only views, so
 they are estimates.
 
@@ -85,8 +86,23 @@ global route (8 threads). The groups were balanced at the slow corner to 548 to 
 110 ps later than in run t1, because the final views carry the partitions' routed clock
 latency. Hold repair added 1,226 buffers. CUGR left no overflow. Setup WNS is +135.4 ps at SS and
 hold WNS +3.7 ps at FF on global-route estimates. The detailed route's first pass left 813
-markers, and the route was still running when this record
-was written, so the tile has no final database, GDS or sign-off yet.
+markers, and the route was clean after five more passes (58 minutes in all, on a machine
+that also ran both sign-offs).
 
-The flat insertion delay will be near the limit. The groups meet at about 560 ps and the
-cluster's late branch adds up to 96 ps inside, against 595 ps. The flat clock check has not run.
+The tile's ECO read setup +153.7 ps and hold -11.1 ps at FF on its extraction, repaired 23 nets
+and added 3 hold buffers. It then failed in its global route, which rerouted the whole routed
+tile by CUGR::
+
+    Total wire overflow:   206
+    [ERROR GRT-0076] Net cyc_end_req does not have route guides.
+
+The tile's ECO now reroutes only the changed nets by incremental global route, as the
+partitions' does (commit ebdf861). Its detailed route was still running when this record was
+written, so the tile has no final database, GDS or sign-off yet.
+
+The flat insertion delay is likely over its limit. A partition's pin is balanced on the middle
+of its view's earliest and latest clock latency, and the cluster's registers spread over 119 ps
+(its sign-off clock skew), so its latest registers come about 60 ps after the balanced 560 ps,
+near 620 ps against 595 ps. This is an estimate from those figures; the flat clock check has
+not run. The cluster's new tree (memory feeds off the register branches, which takes out most
+of the spread) and a faster clock line to the far clusters are the two levers.

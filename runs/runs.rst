@@ -130,5 +130,45 @@ Hold is read at the fast corner with ideal clocks before the clock tree, so it i
      - 0 (CUGR)
      - not routed
      - 414.2 x 496.3 um
+   * - r2b-cluster
+     - 81668fc + memory feed move (taken back)
+     - ep_cluster
+     - ECO, final extraction
+     - +17.3
+     - 0
+     - -52.3 (memory inputs, flow)
+     - 0
+     - 0
+     - not measured
+   * - r3-cluster
+     - 8570e7e
+     - ep_cluster
+     - GDS, whole sign-off
+     - -1.5 (1 endpoint, sign-off)
+     - -1.5
+     - +3.9 (sign-off)
+     - 0
+     - 0
+     - 46.36%
+   * - r3-exchange
+     - 8570e7e
+     - ep_exchange
+     - GDS, whole sign-off
+     - +10.1 (sign-off)
+     - 0
+     - +1.1 (sign-off)
+     - 0
+     - 0
+     - 44.79%
+   * - r3-tile
+     - 8570e7e
+     - ep_tile
+     - detailed route
+     - +135.4 (global route)
+     - 0
+     - +3.7 (global route)
+     - 0 (CUGR)
+     - 0
+     - 414.2 x 496.3 um, 1,226 hold buffers
 
-Other records: m1-mutants.rst (the bench's mutation check and the landing check's time), t1-tile-clock.rst, r1-partitions-route.rst (with r1-exchange-route.png). The tile bench's mutants now reach 27 of 30 and 19 of 20 in control at commit 7bdd414.
+Other records: r2-partitions-eco.rst (the memory clock move that was taken back), r3-partitions-signoff.rst, m1-mutants.rst (the bench's mutation check and the landing check's time), t1-tile-clock.rst, r1-partitions-route.rst (with r1-exchange-route.png). The tile bench's mutants now reach 27 of 30 and 19 of 20 in control at commit 7bdd414.
