@@ -68,8 +68,8 @@ Open (signoff/pending lists each sign-off miss with its figure and cause):
   44% in the exchange, against cores of 33,413 and 29,644 um2 (kept, within 2 points);
 - revision B.
 
-The landing check `make ci` passed in 72 minutes at commit 8570e7e, at low priority on a
-machine busy with sign-off and routing runs.
+The landing check `make ci` passed in 37 minutes at commit ebdf861, at lowered priority beside
+the tile's ECO route.
 
 ## Using it
 
