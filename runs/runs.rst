@@ -170,5 +170,36 @@ Hold is read at the fast corner with ideal clocks before the clock tree, so it i
      - 0 (CUGR)
      - 0
      - 414.2 x 496.3 um, 1,226 hold buffers
+   * - c2-cluster
+     - 8570e7e + memory feeds on a copy of their branch driver (trial)
+     - ep_cluster
+     - global route (detailed route not finished)
+     - +30.1
+     - 0
+     - +9.2
+     - 0
+     - not known
+     - not measured
+   * - r4-tile
+     - ebdf861
+     - ep_tile
+     - GDS, whole sign-off
+     - passes (sign-off), +126.6 (flow)
+     - 0
+     - -4.6 (32 endpoints, sign-off)
+     - 0 (CUGR)
+     - 0 (router); DRC_RESULT
+     - 414.2 x 496.3 um, 8,257 cells of its own
+   * - r5-tile
+     - ebdf861 + channel repeaters, clock pin buffers, 30 ps hold margin (taken back)
+     - ep_tile
+     - ECO, final extraction
+     - -136.4 (flow)
+     - -383.1
+     - +26.9 (flow)
+     - 0
+     - 0 (router)
+     - not measured
 
-Other records: r2-partitions-eco.rst (the memory clock move that was taken back), r3-partitions-signoff.rst, m1-mutants.rst (the bench's mutation check and the landing check's time), t1-tile-clock.rst, r1-partitions-route.rst (with r1-exchange-route.png). The tile bench's mutants now reach 27 of 30 and 19 of 20 in control at commit 7bdd414.
+Other records: r4-tile-signoff.rst (the tile's ECO, its whole sign-off, the failed second ECO
+and the flat checks, with r4-tile-route.png), c2-cluster-clock.rst, r2-partitions-eco.rst (the memory clock move that was taken back), r3-partitions-signoff.rst, m1-mutants.rst (the bench's mutation check and the landing check's time), t1-tile-clock.rst, r1-partitions-route.rst (with r1-exchange-route.png). The tile bench's mutants now reach 27 of 30 and 19 of 20 in control at commit 7bdd414.

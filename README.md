@@ -8,68 +8,70 @@ moves result bits between the clusters and to the neighbouring tiles. The top (`
 the AHB-Lite slave that loads every memory, the emulated-cycle controller, the exchange port
 registers and the trace ring's two flop stages. The tile holds 59 SRAMs.
 
-![placed tile](runs/p2-tile-place.png)
+![routed tile](runs/r4-tile-route.png)
 
-The routed cluster (run r3) is in runs/r3-cluster-route.png and the routed exchange (run r1) in
-runs/r1-exchange-route.png.
-
-The placed tile (run p2): clusters 0 and 1 north of the exchange band, clusters 2 and 3 south of
-it (mirrored), the hub west of the band, ring stage 1 and stage 2 in the north and south strips.
+The routed tile (run r4): clusters 0 and 1 north of the exchange band, clusters 2 and 3 south
+of it (mirrored), the hub west of the band, the port registers east of it, ring stage 1 and
+stage 2 in the north and south strips, and the ring's 512 bits crossing the partitions on M7
+(pink). The routed cluster (run r3) is in runs/r3-cluster-route.png and the routed exchange
+(run r1) in runs/r1-exchange-route.png.
 
 ## Targets and results
 
-Revision A has been routed to GDS at the partition level and judged twice by a whole
-`signoff run`; neither partition is signed off yet. The tile is detailed-routed without
-violations, and its ECO, final database, GDS and sign-off are still to come. Figures
-of the partitions come from the layout built at commit 8570e7e (run r3, sign-off runs under
-`build/signoff/<level>`); the tile's clock and global-route figures from the same commit (run
-r3), its placement outline from commit 2439307 (run p2). Commit ebdf861 changed only the tile's
-branch of the ECO script, but a rebuild reruns the partitions' ECO too, since the script's
-content counts. SRAM timing rests on typical-only
+Revision A has been routed to GDS at every level, and every level has been judged by a whole
+`signoff run` in both modes. No level is signed off yet. Figures of the partitions come from
+the layouts built at commit 8570e7e (run r3), and figures of the tile from its layout built at
+commit ebdf861 on those partitions (run r4, sign-off run under `build/signoff/ep_tile`). The
+ECO script's content changed at commit ebdf861 for the tile's branch only, but a rebuild reruns
+the partitions' ECO too, since the script's content counts. SRAM timing rests on typical-only
 views, so every slack is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | lanes per cluster | 12 to 24 | 16, the count the throughput needs | p1 |
 | throughput | 64 LUT4 evaluations a clock (51 G/s) | 64.0 a clock | bench, commit 8570e7e |
-| eval clock, setup | 1.25 ns at SS, 5% OCV, 38 ps uncertainty | sign-off: exchange +10.1 ps, cluster -1.5 ps at one endpoint (pending); tile +135.4 ps at global route | r3 |
-| hold | checked at FF | sign-off: exchange +1.1 ps, cluster +3.9 ps; tile +3.7 ps at global route | r3 |
-| slew | 320 ps | exchange 30 pins over (worst 351 ps), cluster 44 over (worst 426 ps), both pending | r3 |
+| eval clock, setup | 1.25 ns at SS, 5% OCV, 38 ps uncertainty | sign-off: exchange +10.1 ps, cluster -1.5 ps at one endpoint (pending), tile passes; flat -7.3 ps inside each cluster (pending) | r3, r4 |
+| hold | checked at FF | sign-off: exchange +1.1 ps, cluster +3.9 ps, tile -4.6 ps at 32 input endpoints (pending); flat -4.6 ps | r3, r4 |
+| slew | 320 ps | exchange 30 pins over (worst 351 ps), cluster 44 (426 ps), tile 227 (698 ps, ring spans routed on M3), all pending | r3, r4 |
+| clock pin slew | 60 ps at TT | tile: 2 pins over (95 ps, pending); partitions pass | r3, r4 |
 | utilization | cluster 46%, exchange 44% (within 2 points) | routed: 46.36%, 44.79% (own check) | r3 |
-| SLVT share | at most 28% at every level | routed: cluster 13.42%, exchange 0.41%; tile 3.7% placed | r3, p2 |
-| outline, channels, south strip | 1.2 x width, at most 12 um, at least 20 um | 414.2 x 496.3 um, 11.8 to 12.0 um, 20.26 um | p2 |
-| mutants | 26 of 30 and 14 of 20 | tile bench 27 and 19 (CI, commit 8570e7e); own draws at sign-off: cluster 26 and 14, exchange 29 and 18 | r3 |
+| SLVT share | at most 28% at every level | routed: cluster 13.42%, exchange 0.41%, tile 6.44% | r3, r4 |
+| outline, channels, south strip | 1.2 x width, at most 12 um, at least 20 um | 414.2 x 496.3 um, widest plain channel 12.024 um (within the check's tolerance), south strip 20.25 um | r4 |
+| ring | exactly two flop stages | 512 of 512 bits (own check) | r4 |
+| mutants | 26 of 30 and 14 of 20 | tile sign-off passes; own draws at sign-off: cluster 26 and 14, exchange 29 and 18 | r3, r4 |
 | coverage | 90% of lines and branches | 98.7% and 98.0%, in CI | commit 8570e7e |
-| skew, insertion | at most 100 ps, 595 ps | cluster port registers up to 96 ps from the mean (pending); tile groups balanced to 548 to 565 ps at SS; flat not measured | r3 |
-| static IR drop | 3% per rail | sign-off ir passes on both partitions; summed check not run (the tile has no final database yet) | r3 |
-| DRC, LVS | clean | both partitions pass drc, lvs and routing | r3 |
+| skew, insertion | at most 100 ps, 595 ps | flat eval_clk: insertion 493 to 657 ps and skew 163.5 ps at SS, skew 136.9 ps at FF (pending); cluster port registers up to 96 ps from the mean (pending) | r3, r4 |
+| static IR drop | 3% per rail | partitions pass their 1%; tile 8.2% (VDD) and 7.9% (VSS) against its 2% (pending) | r3, r4 |
+| DRC, LVS | clean | partitions pass drc and lvs; tile passes lvs and routing, DRC_RESULT | r3, r4 |
 
 ## Status
 
 Closed: RTL freeze at commit 7bdd414 (the RTL itself is unchanged since 53f15db; every later RTL
 change needs a reason from a report, a review or a failing test), bench, mutants and coverage in
-CI, both partitions routed to GDS with their abstracts and judged by a whole sign-off, their
-hold and their own mutant draws, own checks of scan shift, reset X, utilization, SLVT,
-channels, ring stages, summed IR and flat timing and clock written and seen to fail on their
-fault cases. On the r3 finals the utilization, SLVT and scan-shift checks of both partitions
-pass (chains of 661 and 662 stages in the cluster, 123 and 124 in the exchange).
+CI, every level routed to GDS and judged by a whole sign-off, the partitions' abstracts, and
+own checks of scan shift, reset X, utilization, SLVT, channels, ring stages, summed IR and flat
+timing and clock written and seen to fail on their fault cases. On the finals the scan shift
+check passes at every level (tile chains of 2,864, 2,869, 2,864, 2,869 and 97 stages), as do
+utilization, SLVT, channels and ring stages.
 
-Open (signoff/pending lists each sign-off miss with its figure and cause):
+Open (signoff/pending lists each miss with its figure and cause):
+- tile: 227 slew misses on ring spans that the router took down the channel between the
+  clusters on M3, hold -4.6 ps at the exchange inputs (the flow's hold margin is too small for
+  the way sign-off picks the budget reference at FF), two clock pins at 95 ps at TT, and an IR
+  drop of 8.2%. A second ECO with channel repeaters, clock pin buffers and a 30 ps hold margin
+  made setup and slew worse and was taken back (run r5);
+- flat timing (-7.3 ps setup inside the clusters, -4.6 ps hold at the tile's inputs) and flat
+  clock (insertion up to 657 ps, skew 163.5 ps);
 - exchange: 30 slew misses (worst 351 ps); cluster: 44 slew misses (worst 426 ps) behind the
-  ECO's hold buffers, one setup miss of 1.5 ps, port-register skew up to 96 ps. The skew comes
-  from memory feed buffers on a register branch net and needs a new cluster tree; moving them
-  on the routed database was tried and taken back (run r2);
-- the tile: its ECO failed in a full CUGR reroute (206 nets overflowed) and now reroutes only
-  the changed nets; the ECO, final database, GDS and whole sign-off are still to run, then the
-  flat timing, flat clock, channels, ring and summed IR checks and the hand-off views. Its groups
-  meet at about 560 ps, so the cluster's latest registers come near 620 ps, over the flat
-  insertion limit of 595 ps (an estimate, run r3);
+  ECO's hold buffers, one setup miss of 1.5 ps, port-register skew up to 96 ps. The skew and the
+  latest flat clock sinks come from memory feed buffers on a level-1 branch net. Driving the
+  feeds from a copy of that branch's driver brought the latest register from 368 to 340 ps in a
+  trial (run c2), which is not yet in the flow;
 - derived outlines: cells plus macros give 33,654 um2 for 46% in the cluster and 30,132 um2 for
   44% in the exchange, against cores of 33,413 and 29,644 um2 (kept, within 2 points);
 - revision B.
 
-The landing check `make ci` passed in 37 minutes at commit ebdf861, at lowered priority beside
-the tile's ECO route.
+CI_LINE
 
 ## Using it
 
