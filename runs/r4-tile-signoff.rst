@@ -20,17 +20,20 @@ passes, in 60 minutes at 8 threads (11.5 GB). The final extraction in the flow r
 Sign-off (r4)
 -------------
 
-Twenty-one checks pass, among them lvs, routing, equivalence, crossings, bench, gate-level
+Twenty-four checks pass, among them drc, lvs, routing, equivalence, crossings, bench, gate-level
 simulation, coverage, port budgets and the mutants (5,033 s, all and control drawn above their
-limits). Four fail::
+limits). Four fail on the layout::
 
     FAIL  electrical   slew/func/SS: 227 pins over; worst u_ring_south.stage[303]$_DFF_P_/D 0.6979 ns
     FAIL  slack        hold/func/FF: -0.004581 ns, xin1[8] to u_xport.in_q[24]$_SDFF_PN0_/D; 32 of 2434 endpoints
     FAIL  clocks       slew/func/TT: 95.057 ps (at most 60), u_regs.ld_req_q[1]$_SDFF_PN0_/CLK; 2 of 1515 pins
     FAIL  ir           drop/VDD: 8.2044 % (at most 2), 57.4 mV at u_exchange (225.144, 254.697)
 
-Setup passes. The drc check of the merged GDS runs in 420 windows and was the last to finish;
-its result is given in the README.
+Setup passes. The drc check of the merged GDS passes. It ran the deck on 420 of the tile's 2,100
+windows, as the command draws them, in 9,449 s, and left out 123,296 markers in 20 rules that
+stock blocks break too. The levels check fails because both partitions' own runs end in FAIL,
+and the record check failed until ``signoff run --only bench --record`` wrote the tile's bench
+figures into runs/signoff.csv.
 
 Ring slew. The ring's spans over the partitions should run on M7. Near the middle of the ring,
 where the plain channel between the clusters lies, the router takes them down the channel on
@@ -119,7 +122,8 @@ the tree is 261 ps at ``u_cluster3/clkbuf_memory_5_feed/A``.
 
 The own checks on the r4 final pass: ring stages (512 of 512 bits through exactly two flops),
 plain channels (widest 12.024 um), SLVT share (6.44%) and scan shift (chains of 2,864, 2,869,
-2,864, 2,869 and 97 stages, 1,125 s).
+2,864, 2,869 and 97 stages, 1,125 s). The summed IR check fails, with 9.07% on VDD and 8.82% on
+VSS, the cluster's drop plus the tile's.
 
 Next
 ----

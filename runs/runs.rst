@@ -188,7 +188,7 @@ Hold is read at the fast corner with ideal clocks before the clock tree, so it i
      - 0
      - -4.6 (32 endpoints, sign-off)
      - 0 (CUGR)
-     - 0 (router); DRC_RESULT
+     - 0 (router); drc passes on 420 windows
      - 414.2 x 496.3 um, 8,257 cells of its own
    * - r5-tile
      - ebdf861 + channel repeaters, clock pin buffers, 30 ps hold margin (taken back)

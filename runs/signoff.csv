@@ -127,3 +127,56 @@ ep_exchange,setup_slack_ns,0.010456
 ep_exchange,synth_cells,32640
 ep_exchange,timed_endpoints,4248
 ep_exchange,wire_length_um,409691
+ep_tile,bench_always_cycle1_last_step,31
+ep_tile,bench_always_cycle2_last_step,31
+ep_tile,bench_always_cycle3_last_step,31
+ep_tile,bench_endreq_restart_gap_cycle2_clocks,8
+ep_tile,bench_endreq_restart_gap_cycle4_clocks,8
+ep_tile,bench_exchange_dependency_clocks,5
+ep_tile,bench_first_step_latency_clocks,5
+ep_tile,bench_halted_rise_clocks,11
+ep_tile,bench_holdoff_cycle1_last_step,31
+ep_tile,bench_holdoff_cycle2_last_step,17
+ep_tile,bench_holdoff_cycle3_last_step,12
+ep_tile,bench_holdoff_restart_gap_cycle3_clocks,8
+ep_tile,bench_lut_evals_per_cycle,64
+ep_tile,bench_quiet_1_cycle10_last_step,31
+ep_tile,bench_quiet_1_cycle11_last_step,31
+ep_tile,bench_quiet_1_cycle1_last_step,31
+ep_tile,bench_quiet_1_cycle2_last_step,31
+ep_tile,bench_quiet_1_cycle3_last_step,18
+ep_tile,bench_quiet_1_cycle4_last_step,31
+ep_tile,bench_quiet_1_cycle5_last_step,31
+ep_tile,bench_quiet_1_cycle6_last_step,31
+ep_tile,bench_quiet_1_cycle7_last_step,17
+ep_tile,bench_quiet_1_cycle8_last_step,31
+ep_tile,bench_quiet_1_cycle9_last_step,31
+ep_tile,bench_quiet_1_restart_gap_cycle4_clocks,8
+ep_tile,bench_quiet_1_restart_gap_cycle8_clocks,8
+ep_tile,bench_quiet_cycle10_last_step,31
+ep_tile,bench_quiet_cycle11_last_step,31
+ep_tile,bench_quiet_cycle1_last_step,31
+ep_tile,bench_quiet_cycle2_last_step,31
+ep_tile,bench_quiet_cycle3_last_step,18
+ep_tile,bench_quiet_cycle4_last_step,31
+ep_tile,bench_quiet_cycle5_last_step,31
+ep_tile,bench_quiet_cycle6_last_step,31
+ep_tile,bench_quiet_cycle7_last_step,17
+ep_tile,bench_quiet_cycle8_last_step,31
+ep_tile,bench_quiet_cycle9_last_step,31
+ep_tile,bench_quiet_cycle_last_step_max,18
+ep_tile,bench_quiet_moved_cycle10_last_step,31
+ep_tile,bench_quiet_moved_cycle11_last_step,31
+ep_tile,bench_quiet_moved_cycle1_last_step,31
+ep_tile,bench_quiet_moved_cycle2_last_step,31
+ep_tile,bench_quiet_moved_cycle3_last_step,18
+ep_tile,bench_quiet_moved_cycle4_last_step,31
+ep_tile,bench_quiet_moved_cycle5_last_step,31
+ep_tile,bench_quiet_moved_cycle6_last_step,31
+ep_tile,bench_quiet_moved_cycle7_last_step,17
+ep_tile,bench_quiet_moved_cycle8_last_step,31
+ep_tile,bench_quiet_moved_cycle9_last_step,31
+ep_tile,bench_quiet_moved_restart_gap_cycle4_clocks,8
+ep_tile,bench_quiet_moved_restart_gap_cycle8_clocks,8
+ep_tile,bench_quiet_restart_gap_cycle4_clocks,8
+ep_tile,bench_quiet_restart_gap_cycle8_clocks,8

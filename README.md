@@ -36,13 +36,13 @@ views, so every slack is an estimate.
 | clock pin slew | 60 ps at TT | tile: 2 pins over (95 ps, pending); partitions pass | r3, r4 |
 | utilization | cluster 46%, exchange 44% (within 2 points) | routed: 46.36%, 44.79% (own check) | r3 |
 | SLVT share | at most 28% at every level | routed: cluster 13.42%, exchange 0.41%, tile 6.44% | r3, r4 |
-| outline, channels, south strip | 1.2 x width, at most 12 um, at least 20 um | 414.2 x 496.3 um, widest plain channel 12.024 um (within the check's tolerance), south strip 20.25 um | r4 |
+| outline, channels, south strip | 1.2 x width, at most 12 um, at least 20 um | 414.2 x 496.3 um, widest plain channel 12.024 um (placement snaps the partitions onto the pin tracks, so the check allows one site of 0.054 um over 12 um), south strip 20.25 um | r4 |
 | ring | exactly two flop stages | 512 of 512 bits (own check) | r4 |
 | mutants | 26 of 30 and 14 of 20 | tile sign-off passes; own draws at sign-off: cluster 26 and 14, exchange 29 and 18 | r3, r4 |
 | coverage | 90% of lines and branches | 98.7% and 98.0%, in CI | commit 8570e7e |
 | skew, insertion | at most 100 ps, 595 ps | flat eval_clk: insertion 493 to 657 ps and skew 163.5 ps at SS, skew 136.9 ps at FF (pending); cluster port registers up to 96 ps from the mean (pending) | r3, r4 |
-| static IR drop | 3% per rail | partitions pass their 1%; tile 8.2% (VDD) and 7.9% (VSS) against its 2% (pending) | r3, r4 |
-| DRC, LVS | clean | partitions pass drc and lvs; tile passes lvs and routing, DRC_RESULT | r3, r4 |
+| static IR drop | 3% per rail | partitions pass their 1%; tile 8.2% (VDD) and 7.9% (VSS) against its 2%, summed 9.07% (pending) | r3, r4 |
+| DRC, LVS | clean | partitions pass drc and lvs; the tile passes lvs, routing and drc (the deck ran on 420 of the tile's 2,100 windows, as the command draws them) | r3, r4 |
 
 ## Status
 
@@ -71,7 +71,8 @@ Open (signoff/pending lists each miss with its figure and cause):
   44% in the exchange, against cores of 33,413 and 29,644 um2 (kept, within 2 points);
 - revision B.
 
-CI_LINE
+The landing check `make ci` last passed in 37 minutes at commit ebdf861, whose code and
+scripts are those of this commit.
 
 ## Using it
 
