@@ -83,7 +83,9 @@ rerouted (75 minutes), and the result was worse:
 The 300 ps threshold on the pre-ECO extraction also took spans that cross a cluster on M7 far
 from the channel (bits 31, 66 and 456), which the new buffer then pulled 50 to 60 um sideways,
 and the crowded channel pushed the new cells far from their places. The script change was taken
-back and the r4 ECO was run again, so the tile's database is r4's.
+back and the r4 ECO was run again. It gave the same figures (setup +126.6 ps, hold +11.2 ps,
+227 slew misses in the flow's final report), so the tile's database and its hand-off views are
+r4's.
 
 Flat checks on r4
 -----------------

@@ -71,8 +71,9 @@ Open (signoff/pending lists each miss with its figure and cause):
   44% in the exchange, against cores of 33,413 and 29,644 um2 (kept, within 2 points);
 - revision B.
 
-The landing check `make ci` last passed in 37 minutes at commit ebdf861, whose code and
-scripts are those of this commit.
+The hand-off views of every level (`make handoff`) were built from these layouts. The landing
+check `make ci` passed in 68 minutes on a clean checkout of commit d250811's code and scripts,
+at lowered priority beside the tile's ECO and sign-off runs (33 minutes on a quiet machine).
 
 ## Using it
 
