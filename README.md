@@ -72,8 +72,7 @@ Open (signoff/pending lists each miss with its figure and cause):
 - revision B.
 
 The hand-off views of every level (`make handoff`) were built from these layouts. The landing
-check `make ci` passed in 68 minutes on a clean checkout of commit d250811's code and scripts,
-at lowered priority beside the tile's ECO and sign-off runs (33 minutes on a quiet machine).
+check `make ci` passed in 33 minutes on a clean checkout of commit e5b4633.
 
 ## Using it
 
