@@ -81,7 +81,7 @@ $(addprefix fault-,$(FAULTS)): fault-%: place-ep_cluster
 	@grep "^FAIL $(firstword $(subst _, ,$*)):" $(FAULT_DIR)/$*.log \
 	  || { echo "fault $*: no $(firstword $(subst _, ,$*)) failure, see $(FAULT_DIR)/$*.log"; exit 1; }
 
-# Sign-off of every level from the routed databases, then the project's own checks
+# Sign-off of every level of both revisions from the routed databases, with the project's own checks
 # Each level's run goes to build/signoff/LEVEL, where the tile's run finds the partitions'.
 # Every part runs, and the target fails at the end if any part failed.
 SIGNOFF_JOBS ?= 8
@@ -96,6 +96,8 @@ signoff: handoff
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-revb || status=1; \
+	$(MAKE) --no-print-directory -k check-revb || status=1; \
 	[ $$status = 0 ] && echo "make signoff: every level and own check passed" || echo "make signoff: FAILED"; \
 	exit $$status
 

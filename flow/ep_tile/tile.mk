@@ -55,19 +55,21 @@ abstract-ep_tile: final-ep_tile
 	ABSTRACT_SOURCE=6_final $(TILE_STAGE) abstract ep_tile fast
 	ABSTRACT_SOURCE=6_final $(TILE_STAGE) abstract ep_tile typical
 
-# Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+# Hand-off views of both revisions and every level: GDS, LEF, Liberty at each corner, netlist,
+# SPEF at each corner and the SDC of each mode. Revision B's clusters are revision A's.
 HANDOFF_DIR := build/handoff
-HANDOFF_LEVELS := ep_cluster ep_exchange ep_tile
+HANDOFF := flow/scripts/handoff.sh
 
-.PHONY: handoff
-handoff: gds-ep_tile abstract-ep_tile
-	@for level in $(HANDOFF_LEVELS); do \
-	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  for file in 6_final.gds 6_final.v 6_final.spef $$level.lef $${level}_slow.lib $${level}_fast.lib \
-	    $${level}_typical.lib; do \
-	    test -f build/$$level/$$file || { echo "handoff: build/$$level/$$file is missing"; exit 1; }; \
-	    cp build/$$level/$$file $(HANDOFF_DIR)/$$level/$${file/6_final/$$level}; \
-	  done; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF_DIR)/$$level/; \
-	done
-	@ls -l $(HANDOFF_DIR)/*
+.PHONY: handoff handoff-reva handoff-revb
+handoff: handoff-reva handoff-revb
+
+handoff-reva: gds-ep_tile
+	$(HANDOFF) ep_cluster build/ep_cluster constraints/ep_cluster_func.sdc $(HANDOFF_DIR)/reva/ep_cluster
+	$(HANDOFF) ep_exchange build/ep_exchange constraints/ep_exchange_func.sdc $(HANDOFF_DIR)/reva/ep_exchange
+	$(HANDOFF) ep_tile build/ep_tile constraints/ep_tile_func.sdc $(HANDOFF_DIR)/reva/ep_tile \
+	  build/ep_cluster build/ep_exchange
+
+handoff-revb: gds-ep_tile_revb abstract-ep_exchange_revb
+	$(HANDOFF) ep_exchange $(REVB_EXCHANGE) $(REVB_EXCHANGE)/ep_exchange_func.sdc $(HANDOFF_DIR)/revb/ep_exchange
+	$(HANDOFF) ep_tile $(REVB_TILE) $(REVB_TILE)/ep_tile_func.sdc $(HANDOFF_DIR)/revb/ep_tile \
+	  $(REVA_CLUSTER) $(REVB_EXCHANGE)
