@@ -97,7 +97,7 @@ signoff: handoff
 	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-revb || status=1; \
-	$(MAKE) --no-print-directory -k check-revb || status=1; \
+	$(MAKE) --no-print-directory -k check-revb check-revb-flat check-revb-ir || status=1; \
 	[ $$status = 0 ] && echo "make signoff: every level and own check passed" || echo "make signoff: FAILED"; \
 	exit $$status
 
@@ -106,6 +106,24 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	  code=$$?; tail -n 40 build/signoff_$*.txt; exit $$code
 
 own-checks: $(OWN_CHECKS)
+
+# Revision B's flat timing, flat clock and summed IR drop, on the revision B runs of the tile
+# and the exchange and revision A's cluster run
+REVB_RUNS := build/revb_runs
+.PHONY: check-revb-flat check-revb-ir revb-runs
+revb-runs:
+	@mkdir -p $(REVB_RUNS)
+	ln -sfn $(abspath build/signoff/ep_tile_revb) $(REVB_RUNS)/ep_tile
+	ln -sfn $(abspath build/signoff/ep_exchange_revb) $(REVB_RUNS)/ep_exchange
+	ln -sfn $(abspath build/signoff/ep_cluster) $(REVB_RUNS)/ep_cluster
+
+check-revb-flat: revb-runs
+	$(MAKE) --no-print-directory -k check-flat-timing check-flat-clock FLAT_SIGNOFF=$(REVB_RUNS) \
+	  FLAT_DIR=build/flat_revb FLAT_SDC_func=$(abspath build/ep_tile_revb/ep_tile_func.sdc)
+
+check-revb-ir: revb-runs
+	$(MAKE) --no-print-directory check-ir IR_REPORTS=$(REVB_RUNS) IR_TILE_DB=build/ep_tile_revb/6_final.odb \
+	  IR_TILE_DIR=build/ir_tile_revb
 
 # Landing check
 # The parts run side by side, each logging to build/ci, with threads pinned for a

@@ -50,7 +50,8 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Inputs
 # Each level's files are where a sign-off run of that level leaves them, unless
-# FLAT_NETLIST_<level> or FLAT_SPEF_<level> names another file.
+# FLAT_NETLIST_<level> or FLAT_SPEF_<level> names another file. FLAT_SDC_<mode> or FLAT_SDC
+# names other constraints.
 set cell_libs {}
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
@@ -66,7 +67,7 @@ foreach level [concat ep_tile $flat_partitions] {
   dict set netlists $level [setting FLAT_NETLIST_$level $flat_signoff/$level/layout/final.v]
   dict set spefs $level [setting FLAT_SPEF_$level $flat_signoff/$level/parasitics/$flat_process.spef]
 }
-set flat_sdc [setting FLAT_SDC $flat_root/constraints/ep_tile_$flat_mode.sdc]
+set flat_sdc [setting FLAT_SDC [setting FLAT_SDC_$flat_mode $flat_root/constraints/ep_tile_$flat_mode.sdc]]
 
 proc check_inputs {} {
   set missing 0
