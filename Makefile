@@ -82,7 +82,8 @@ $(addprefix fault-,$(FAULTS)): fault-%: place-ep_cluster
 	  || { echo "fault $*: no $(firstword $(subst _, ,$*)) failure, see $(FAULT_DIR)/$*.log"; exit 1; }
 
 # Sign-off of every level of both revisions from the routed databases, with the project's own checks
-# Each level's run goes to build/signoff/LEVEL, where the tile's run finds the partitions'.
+# Each level's run goes to build/signoff/LEVEL, where the tile's run finds the partitions', and
+# writes its main figures to runs/signoff.csv, which the record check compares.
 # Every part runs, and the target fails at the end if any part failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LEVELS := ep_cluster ep_exchange ep_tile
@@ -102,7 +103,7 @@ signoff: handoff
 	exit $$status
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
-	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS) > build/signoff_$*.txt 2>&1; \
+	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS) --record > build/signoff_$*.txt 2>&1; \
 	  code=$$?; tail -n 40 build/signoff_$*.txt; exit $$code
 
 own-checks: $(OWN_CHECKS)
