@@ -143,131 +143,55 @@ proc fill {} {
   global_connect
 }
 
-# Route only the changed nets
-# The detailed router rips up every net of each window in its first passes, which took the
-# tile's ECO an hour on seven threads for 167 nets. Every other routed net is therefore
-# copied into special wiring and marked special for the router's session, which leaves it
-# as a fixed obstacle. Its own wiring is detached meanwhile, since the router removes the
-# wiring of special nets when it writes back, and attached again afterwards.
-proc hold_routed_nets {free} {
+# Timing after repair
+# The route that follows takes hours on the tile, so a repair that left setup or hold short
+# stops the session here.
+proc require_slack {} {
+  foreach corner {slow fast} {
+    report_slack $corner
+  }
+  foreach {corner kind} {slow max slow min fast min} {
+    set slack [sta::worst_slack_scene [sta::find_scene $corner] $kind]
+    if {$slack < 0} {
+      error "eco: $kind slack [sta::format_time $slack 1] ps at the $corner corner after repair"
+    }
+  }
+}
+
+# Route of the changed nets
+# Their wiring is removed, so the incremental global route gives them guides, and a plain
+# detailed route then runs over the whole die. A pin that the router found without an access
+# point in an earlier attempt (DRT-1231, listed in ECO_EXTRA_PINS) has its net routed again
+# from scratch as well.
+proc route_eco {changed} {
   set block [ord::get_db_block]
-  set path_itr [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $free [$net getName]]} {
-      continue
+  set extra_pins [expr {[info exists ::env(ECO_EXTRA_PINS)] ? $::env(ECO_EXTRA_PINS) : ""}]
+  foreach name $extra_pins {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"} {
+      error "eco: no pin $name"
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    $path_itr begin $wire
-    while {[$path_itr getNextPath $path]} {
-      while {[$path_itr getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        set box [$shape getBox]
-        if {[$shape isVia]} {
-          set x [expr {([$box xMin] + [$box xMax]) / 2}]
-          set y [expr {([$box yMin] + [$box yMax]) / 2}]
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        }
-      }
-    }
-    $wire detach
-    $net clearGuides
-    $net setSpecial
-    dict set held [$net getName] [list $net $wire]
-  }
-  return $held
-}
-
-proc release_routed_nets {held} {
-  dict for {name entry} $held {
-    lassign $entry net wire
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $wire attach $net
-  }
-}
-
-# Box of a net's terminals: left bottom right top, in database units
-proc terminal_box {net} {
-  set xs {}
-  set ys {}
-  foreach term [concat [$net getITerms] [$net getBTerms]] {
-    set box [$term getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  if {![llength $xs]} {
-    return {}
-  }
-  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
-
-# Nets named in a router's violation report
-proc nets_in_violations {report} {
-  set block [ord::get_db_block]
-  set nets {}
-  set file [open $report]
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
+    set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+      dict set changed [$net getName] $net
     }
   }
-  close $file
-  return $nets
-}
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $changed] nets to reroute"
+  global_route -end_incremental
 
-# The changed nets are routed with every other net held. A violation against a held net
-# stays, since the router may not move that net, so the nets of any violation left lose their
-# wiring, get new guides from an incremental global route and are routed again in another
-# round. The database is written after each round.
-proc route_changed {changed drc_report database {rounds 2}} {
-  set to_route $changed
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set held [hold_routed_nets $to_route]
-    puts "eco: round $round, [dict size $held] routed nets held as special wiring, [dict size $to_route] nets to route"
-    detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
-    release_routed_nets $held
-    write_db $database
-    set to_route [nets_in_violations $drc_report]
-    if {![dict size $to_route]} {
-      break
-    }
-    puts "eco: round $round left violations on [dict size $to_route] nets: [dict keys $to_route]"
-    if {$round == $rounds} {
-      break
-    }
-    global_route -start_incremental
-    dict for {name net} $to_route {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
+  detailed_route -output_drc $::build/reports/5_3_eco_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    error "eco: unrouted nets remain after the detailed route"
   }
-  foreach net [dict values $changed] {
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      error "eco: [$net getName] has no wiring after the route"
-    }
-  }
+
+  fill
+  check_placement -verbose
+  write_db $::build/5_3_eco.odb
 }

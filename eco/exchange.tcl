@@ -34,15 +34,9 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 100
 place_changed $before
 global_connect
 
+require_slack
+report_check_types -max_slew -violators
+
 lassign [changed_cells $before] added moved resized
 puts [format "eco: %d cells added, %d moved, %d resized" [llength $added] [llength $moved] [llength $resized]]
-set changed [nets_of_cells [concat $added $moved $resized]]
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $changed] nets to reroute"
-global_route -end_incremental
-write_db $build/5_2_eco_placed.odb
+route_eco [nets_of_cells [concat $added $moved $resized]]

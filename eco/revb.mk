@@ -16,7 +16,7 @@ REVA_EXCHANGE := $(REVB_START)/ep_exchange
 REVA_CLUSTER := $(REVB_START)/ep_cluster
 REVA_TILE := $(REVB_START)/ep_tile
 REVB_OPENROAD := openroad -no_init -no_splash -exit
-ECO_SCRIPTS := eco/common.tcl eco/reroute_prep.tcl eco/reroute.tcl eco/run.sh
+ECO_SCRIPTS := eco/common.tcl eco/run.sh
 
 # Revision A's targets, run ahead when revision A lives in build
 REVB_AFTER_EXCHANGE := $(if $(filter build,$(REVB_START)),gds-ep_exchange)

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # Run one step of revision B at one level.
-# usage: eco/run.sh LEVEL STEP    (LEVEL: ep_exchange ep_tile; STEP: eco final gds abstract image,
-#        or the two halves of eco: repair, reroute)
+# usage: eco/run.sh LEVEL STEP    (LEVEL: ep_exchange ep_tile; STEP: eco final gds abstract image)
 # Revision A's final views are read from REVB_START/LEVEL (default build/LEVEL), and revision B
 # is written to build/LEVEL_revb.
 set -euo pipefail
@@ -67,17 +66,23 @@ case $step in
     for file in "$REVB_START/6_final.odb" "$REVB_START/6_final.spef"; do
       [ -f "$file" ] || { echo "missing $file" >&2; exit 1; }
     done
-    openroad_run "eco/${level#ep_}.tcl" > "$log" 2>&1
-    openroad_run eco/reroute_prep.tcl >> "$log" 2>&1
-    openroad_run eco/reroute.tcl > "$BUILD_DIR/logs/reroute.log" 2>&1
-    ;;
-  repair)
-    openroad_run "eco/${level#ep_}.tcl" > "$BUILD_DIR/logs/eco.log" 2>&1
-    openroad_run eco/reroute_prep.tcl >> "$BUILD_DIR/logs/eco.log" 2>&1
-    ;;
-  reroute)
-    openroad_run eco/reroute_prep.tcl > "$BUILD_DIR/logs/reroute_prep.log" 2>&1
-    openroad_run eco/reroute.tcl > "$log" 2>&1
+    # The router can stop on a pin left without an access point (DRT-1231). The session then
+    # runs again with that pin's net routed from scratch.
+    : > "$log"
+    extra=
+    for attempt in 1 2 3; do
+      start_line=$(wc -l < "$log")
+      if ECO_EXTRA_PINS="$extra" openroad_run "eco/${level#ep_}.tcl" >> "$log" 2>&1; then
+        break
+      fi
+      pins=$(tail -n +"$start_line" "$log" | sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p')
+      if [ -z "$pins" ] || [ $attempt = 3 ]; then
+        echo "$level revision B eco failed, see $log" >&2
+        exit 1
+      fi
+      extra="$extra $pins"
+      echo "$level revision B eco: again with the nets of $(echo $pins) rerouted" | tee -a "$log"
+    done
     ;;
   final)
     openroad_run "$final" > "$log" 2>&1
