@@ -186,7 +186,14 @@ proc route_eco {changed} {
   puts "eco: [dict size $changed] nets to reroute"
   global_route -end_incremental
 
-  detailed_route -output_drc $::build/reports/5_3_eco_drc.rpt -verbose 1
+  # The router rips up and routes again every net of the die in its first two passes, about
+  # 45 minutes on the exchange at eight threads, so it runs only when a net has changed.
+  set drc_report $::build/reports/5_3_eco_drc.rpt
+  if {[dict size $changed]} {
+    detailed_route -output_drc $drc_report -verbose 1
+  } else {
+    close [open $drc_report w]
+  }
   if {![design_is_routed]} {
     error "eco: unrouted nets remain after the detailed route"
   }

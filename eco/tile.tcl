@@ -14,8 +14,6 @@ set dbu [$block getDbUnitsPerMicron]
 set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 hold_clock_network {eval_clk fabric_clk}
 set before [cell_state]
-remove_fillers
-global_route -start_incremental
 
 # Ring exit pins
 # Revision A's pins spread over the middle third at the x of their ring_in pins. Each moves
@@ -37,13 +35,22 @@ for {set bit 0} {$bit < $ring_bits} {incr bit} {
 }
 close $moves
 
-# The M4 and M6 reserve east of stage 2 is what the exit nets now run in.
+# The M4 and M6 reserve east of stage 2 is what the exit nets now run in. It goes before the
+# incremental global route starts, which reads its capacities once. With the reserve still
+# counted, the exit nets overflowed and the router spent over 30 minutes ripping up wires
+# around them inside the hold repair.
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] in {M4 M6} && [$box yMin] == 0} {
     odb::dbObstruction_destroy $obstruction
   }
 }
+
+# Overflow left by the incremental route is handed to the detailed router. Without this the
+# global router rips up the routed nets around it, up to 30 times over.
+remove_fillers
+grt::set_allow_congestion 1
+global_route -start_incremental
 
 # Exit drivers
 # Each ring_out port buffer moves east by the same third, to stay beside its pin, so the
@@ -76,17 +83,22 @@ for {set bit 0} {$bit < $ring_bits} {incr bit} {
 # Parasitics
 # Revision A's extraction, except on the nets of the cells just changed: their wires are
 # about to be redone, so they take placement estimates like the nets that repair adds.
+# Reading the extraction drops every estimate, so those nets are estimated again after it.
 estimate_parasitics -placement
+set exit_nets [nets_of_cells $exit_cells]
 set estimated [open $build/reports/estimated_nets.txt w]
-dict for {name net} [nets_of_cells $exit_cells] {
-  puts $estimated $name
-}
+puts $estimated [join [dict keys $exit_nets] \n]
 close $estimated
 exec python3 $::env(FLOW_DIR)/../eco/spef_drop.py $start/6_final.spef $build/reports/estimated_nets.txt \
   $build/reports/start.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/reports/start.spef
 }
+dict for {name net} $exit_nets {
+  est::estimate_parasitic_net [sta::db_net_to_sta $net]
+}
+puts "eco: [dict size $exit_nets] nets of the exit cells estimated from their placement"
+
 puts "eco: before repair"
 report_slack slow
 report_slack fast
@@ -96,23 +108,20 @@ report_checks -to [get_ports xout*] -scenes slow -format end -group_path_count 5
 report_checks -from [get_ports xin*] -path_delay min -scenes fast -format end -group_path_count 5
 
 # Repair
+# Sign-off read the tile's hold 15.8 ps under the flow's at the input budgets (run r4), so
+# hold is repaired to 26 ps, as in revision A's own ECO.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 100
-
+repair_timing -hold -hold_margin 26 -setup_margin 5 -max_buffer_percent 100
 place_changed $before
 global_connect
 
+require_slack
+report_checks -to [get_ports ring_out*] -scenes slow -fields {slew cap} -format full
+report_checks -from [get_ports xin*] -path_delay min -scenes fast -format end -group_path_count 5
+report_check_types -max_slew -violators
+
 lassign [changed_cells $before] added moved resized
 puts [format "eco: %d cells added, %d moved, %d resized" [llength $added] [llength $moved] [llength $resized]]
-set changed [nets_of_cells [concat $added $moved $resized]]
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $changed] nets to reroute"
-global_route -end_incremental
-write_db $build/5_2_eco_placed.odb
+route_eco [nets_of_cells [concat $added $moved $resized]]
