@@ -94,10 +94,15 @@ exec python3 $::env(FLOW_DIR)/../eco/spef_drop.py $start/6_final.spef $build/rep
 foreach corner {slow fast} {
   read_spef -corner $corner $build/reports/start.spef
 }
-dict for {name net} $exit_nets {
-  est::estimate_parasitic_net [sta::db_net_to_sta $net]
+set exit_sta_cells [get_cells -quiet [lmap inst $exit_cells {$inst getName}]]
+if {[llength $exit_sta_cells] != [llength $exit_cells]} {
+  error "eco: [llength $exit_sta_cells] of [llength $exit_cells] exit cells found by name"
 }
-puts "eco: [dict size $exit_nets] nets of the exit cells estimated from their placement"
+set exit_sta_nets [get_nets -of_objects [get_pins -of_objects $exit_sta_cells]]
+foreach net $exit_sta_nets {
+  est::estimate_parasitic_net $net
+}
+puts "eco: [llength $exit_sta_nets] nets of the exit cells estimated from their placement"
 
 puts "eco: before repair"
 report_slack slow
