@@ -130,7 +130,8 @@ check-revb-scan-ep_exchange check-revb-scan-ep_tile: check-revb-scan-%: revb-net
 # case must fail with a line of the rule that its name begins with.
 REVB_FAULT_DIR := build/revb_faults
 REVB_CHANGE_CASES := $(notdir $(patsubst %/,%,$(wildcard tests/cases/revb_changes_faults/*/)))
-REVB_EXIT_CASES := $(basename $(notdir $(wildcard tests/cases/ring_exit_faults/*.py)))
+# Modules whose names begin with an underscore are shared by the ring exit cases, not cases.
+REVB_EXIT_CASES := $(filter-out _%,$(basename $(notdir $(wildcard tests/cases/ring_exit_faults/*.py))))
 
 .PHONY: $(addprefix revb-fault-changes-,$(REVB_CHANGE_CASES)) $(addprefix revb-fault-exit-,$(REVB_EXIT_CASES))
 check-revb-faults: $(addprefix revb-fault-changes-,$(REVB_CHANGE_CASES)) \
