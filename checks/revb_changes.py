@@ -34,9 +34,11 @@ def main():
             continue
         figures = frozen.get("figures", {})
         for kind in KINDS:
-            value = figures.get(kind)
-            if not isinstance(value, (int, float)) or value < 0 or value != int(value):
-                failures.append(("figure", f"{level}: {kind} is {value!r}"))
+            # Sign-off gives each figure as {"value": ..., "recorded": ..., "scale": ...}.
+            figure = figures.get(kind)
+            value = figure.get("value") if isinstance(figure, dict) else None
+            if isinstance(value, bool) or not isinstance(value, (int, float)) or value < 0 or value != int(value):
+                failures.append(("figure", f"{level}: {kind} is {figure!r}"))
                 continue
             rows.append((level, kind, int(value)))
             total += int(value)

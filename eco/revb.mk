@@ -112,7 +112,7 @@ check-revb-ring-exit:
 	python3 checks/ring_exit.py --start $(REVA_TILE)/6_final.def --final $(REVB_TILE)/6_final.def
 
 check-revb-ring:
-	LEVEL=ep_tile CHECK_DB=$(REVB_TILE)/6_final.odb $(REVB_OPENROAD) checks/ring_stages.tcl
+	LEVEL=ep_tile CHECK_DB=$(REVB_TILE)/6_final.odb THREADS=$(REVB_THREADS) $(REVB_OPENROAD) checks/ring_stages.tcl
 
 revb-netlists:
 	@mkdir -p $(REVB_NETLISTS)/ep_tile $(REVB_NETLISTS)/ep_exchange $(REVB_NETLISTS)/ep_cluster
