@@ -61,12 +61,14 @@ Run revb1 left three open points, which are now fixed in ``eco/tile.tcl``:
   estimated again after ``read_spef``. Before repair the stage 2 inverter drives 26.5 fF with a
   120.8 ps slew, against 0.52 fF in revb1.
 - The M4 and M6 reserve was removed after ``global_route -start_incremental``, which reads the
-  routing capacities once when it starts. The exit nets therefore overflowed in the south strip,
-  and the incremental route inside the hold repair ripped up the routed nets around the overflow
-  again and again. The pins and the reserve now go before the incremental route starts, and any
-  overflow is left to the detailed router (``grt::set_allow_congestion``). The session outside the
-  detailed route, from reading the database to writing it, took 3.7 minutes.
-- Hold is repaired to the tile's 26 ps margin, as in revision A's ECO (design plan, ECO section).
+  routing capacities once when it starts, so the exit nets met a blocked south strip. On
+  overflow the incremental route rips up the routed nets around it and routes them again, up to
+  30 times, which we take to be the 30 minutes spent under the hold repair. The pins and the
+  reserve now go before the incremental route starts, and any overflow is left to the detailed
+  router (``grt::set_allow_congestion``). The session outside the detailed route, from reading
+  the database to writing it, took 3.7 minutes.
+- Hold is repaired to the tile's 26 ps margin, as in revision A's ECO (altamura-ep tile plan,
+  section Margins between levels).
   The ``xin`` registers read +63.1 ps at FF on revision A's layout, so none needed a cell. The
   hold repair found 26 endpoints under the margin, the worst a scan input in ``u_regs``, added
   5 hold buffers and left hold at +22.8 ps.
