@@ -162,18 +162,26 @@ ports and logic. The tile's picture is ``revb2-tile-final.png`` (run revb2, scri
 Sign-off and own checks
 -----------------------
 
-Both runs were partial (``REVB_ONLY``), so neither level is signed off. The exchange ran
-``timing,electrical,slack,corners,clocks,frozen,equiv,levels,parasitics`` in 446 s::
+Neither level is signed off. The exchange first ran
+``timing,electrical,slack,corners,clocks,frozen,equiv,levels,parasitics`` (``REVB_ONLY``), and
+every group passed in 446 s. Its whole run followed on three jobs and took 2,833 s::
 
-    PASS  equiv        6 of 6 items passed, 136 s
-    PASS  frozen       6 of 6 items passed, 195 s
-    PASS  electrical   13 of 13 items passed, 282 s
-    PASS  slack        36 of 36 items passed, 284 s
-    PASS  clocks       10 of 10 items passed, 446 s
-    N/A   levels       no macro is a hardened block with a gds and no netlist
-    SIGNOFF PARTIAL ep_exchange_revb (not signed off): 10 passed; not applicable: levels
+    PASS  lvs          7 of 7 items passed, 384 s
+    PASS  frozen       6 of 6 items passed, 463 s
+    PASS  electrical   13 of 13 items passed, 989 s
+    PASS  slack        36 of 36 items passed, 989 s
+    PASS  gatesim      20 of 20 items passed, 2242 s
+    PASS  drc          3 of 3 items passed, 2624 s
+    PASS  mutants      2 of 2 items passed, 2833 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for ep_exchange_revb: run once with --record, and commit it
+    figures: ... power_mw=49.496 period_ns=1.25 setup_slack_ns=0.007488 hold_slack_ns=0.007188
+    SIGNOFF FAIL ep_exchange_revb (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
-The tile ran the same groups and power, in 490 s::
+Every group but record passed. The row for revision B in ``runs/signoff.csv`` comes from a run
+with ``--record``, which takes as long again and did not run.
+
+The tile ran the partial groups and power (``REVB_ONLY``) in 490 s::
 
     PASS  equiv        6 of 6 items passed, 81 s
     PASS  frozen       7 of 7 items passed, 150 s
@@ -206,8 +214,9 @@ The tile ran the same groups and power, in 490 s::
    * - fault cases (``make check-revb-faults``)
      - all 8 faults caught, the good reports pass
 
-``make check-revb`` ran every own check once. The change count at first failed the real reports, since sign-off gives each figure as an
-object with a ``value`` field and the check and its cases had bare numbers. The check now reads
+``make check-revb`` ran every own check once. The change count at first failed the real
+reports, since sign-off gives each figure as an object with a ``value`` field and the check and
+its cases had bare numbers. The check now reads
 the field, and a fifth case with a bare number must fail. ``make check-revb-faults`` had also
 run the shared ``_def.py`` module of the ring exit cases as a case of its own.
 
@@ -225,7 +234,7 @@ What failed or did not run
 - The other 75 slew pins are revision A's: 73 on the ring spans and two of its four load pin
   buffers, ``eco_slew_108`` (376.4 ps in r10, now 481.8 ps) and ``eco_slew_110`` (353.2 ps,
   now 377.1 ps).
-- ``levels`` needs a whole sign-off run of the exchange that passes on the same GDS. The
-  exchange's whole run took 4,350 s on four jobs in run r9, mostly in drc, so only its partial
-  run was made.
-- drc, lvs, antenna, IR drop, mutants and the other groups of a whole run, at both levels.
+- The tile's ``levels`` needs a run of the exchange that passes on the same GDS, and the
+  exchange's whole run fails on record alone.
+- The exchange's run with ``--record``, and the tile's whole run (drc, lvs, IR drop, mutants
+  and the other groups).

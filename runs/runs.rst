@@ -283,7 +283,7 @@ Hold is read at the fast corner with ideal clocks before the clock tree, so it i
    * - revb2-exchange
      - bb5cb3c (revision B ECO of the r9 exchange, nothing to repair)
      - ep_exchange
-     - ECO, final extraction (sign-off timing groups, no whole run)
+     - ECO, final extraction (whole sign-off, all but record pass)
      - +7.5
      - 0
      - +7.2
