@@ -16,7 +16,7 @@ REVA_EXCHANGE := $(REVB_START)/ep_exchange
 REVA_CLUSTER := $(REVB_START)/ep_cluster
 REVA_TILE := $(REVB_START)/ep_tile
 REVB_OPENROAD := openroad -no_init -no_splash -exit
-ECO_SCRIPTS := eco/common.tcl eco/reroute_prep.tcl eco/reroute.tcl eco/run.sh
+ECO_SCRIPTS := eco/common.tcl eco/run.sh
 
 # Revision A's targets, run ahead when revision A lives in build
 REVB_AFTER_EXCHANGE := $(if $(filter build,$(REVB_START)),gds-ep_exchange)
@@ -112,7 +112,7 @@ check-revb-ring-exit:
 	python3 checks/ring_exit.py --start $(REVA_TILE)/6_final.def --final $(REVB_TILE)/6_final.def
 
 check-revb-ring:
-	LEVEL=ep_tile CHECK_DB=$(REVB_TILE)/6_final.odb $(REVB_OPENROAD) checks/ring_stages.tcl
+	LEVEL=ep_tile CHECK_DB=$(REVB_TILE)/6_final.odb THREADS=$(REVB_THREADS) $(REVB_OPENROAD) checks/ring_stages.tcl
 
 revb-netlists:
 	@mkdir -p $(REVB_NETLISTS)/ep_tile $(REVB_NETLISTS)/ep_exchange $(REVB_NETLISTS)/ep_cluster
@@ -130,7 +130,8 @@ check-revb-scan-ep_exchange check-revb-scan-ep_tile: check-revb-scan-%: revb-net
 # case must fail with a line of the rule that its name begins with.
 REVB_FAULT_DIR := build/revb_faults
 REVB_CHANGE_CASES := $(notdir $(patsubst %/,%,$(wildcard tests/cases/revb_changes_faults/*/)))
-REVB_EXIT_CASES := $(basename $(notdir $(wildcard tests/cases/ring_exit_faults/*.py)))
+# Modules whose names begin with an underscore are shared by the ring exit cases, not cases.
+REVB_EXIT_CASES := $(filter-out _%,$(basename $(notdir $(wildcard tests/cases/ring_exit_faults/*.py))))
 
 .PHONY: $(addprefix revb-fault-changes-,$(REVB_CHANGE_CASES)) $(addprefix revb-fault-exit-,$(REVB_EXIT_CASES))
 check-revb-faults: $(addprefix revb-fault-changes-,$(REVB_CHANGE_CASES)) \
