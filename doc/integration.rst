@@ -4,27 +4,28 @@ altamura-ep tile integration
 The tile is a hard block of 414.234 x 496.260 um, one emulation processor of the chip. The host,
 cycle control, clocks, resets and scan enter on the west edge, the exchange with the neighbouring
 tile uses the east edge, and the trace ring runs through the tile from the north edge to the
-south edge. Every eval-clock port meets a register at the tile edge.
-Behind the pins the tile holds four clusters and the exchange as hardened partitions, the hub
-west of the exchange and the port registers east of it (the tile plan, section Floorplan).
+south edge. Every eval-clock port meets a register at the tile edge. Behind the pins the tile
+holds four clusters and the exchange as hardened partitions, with the hub west of the exchange
+and the port registers east of it (the tile plan, section Floorplan).
 
-Figures come from the tile's r4 layout (commit ebdf861, on the partitions of run r3) and its
-whole sign-off, unless a row names another run. The hand-off views (``make handoff``, in
-build/handoff/ep_tile) were built from that layout. Revision A is not signed off yet, so every
-figure here will be replaced by the revision A closure runs. Slacks, the flat clock figures and
-the power rest on the SRAMs' typical-only views and stated powers, and they are marked as
-estimates.
+Figures come from run r10, the latest routed revision A tile (flow at commit 18d43a6, on the
+clusters of run r6 and the exchange of run r9), unless a row names another run. Its final
+database was judged by the timing, electrical, clocks, IR, power and levels groups of the
+sign-off and by the project's own checks. DRC, LVS and mutants were not part of that run, so
+the tile is not signed off yet. Revision B has no final database, so none of its layout figures
+exist yet. Figures that rest on the SRAMs' typical-only views or on their stated powers are
+marked as estimates.
 
 Pins
 ----
 
-.. list-table::
+.. list-table:: Revision A (run r10)
    :header-rows: 1
 
    * - edge
      - ports
      - layer
-     - where (run r4)
+     - where
    * - north
      - ``ring_in[0]`` to ``ring_in[511]``
      - M5
@@ -37,26 +38,32 @@ Pins
      - ``ahb_*``, ``cyc_run``, ``cyc_end_req``, ``cyc_idle``, ``cyc_step``, ``fabric_clk``,
        ``eval_rst_n``, ``fabric_rst_n``, ``scan_out``
      - M4
-     - y = 242.88 to 256.44 um
+     - y = 242.892 to 256.428 um
    * - west
      - ``eval_clk``, ``cyc_active``, ``scan_en``, ``test_mode``, ``scan_in``
      - M4
-     - y = 296.74 to 297.53 um (``eval_clk`` at 297.04 um)
+     - y = 296.748 to 297.516 um (``eval_clk`` at 297.036 um)
    * - east
      - ``xin0`` to ``xin3``, ``xout0`` to ``xout3``
      - M4
-     - y = 237.70 to 249.91 um, the two directions mixed
+     - y = 237.708 to 249.900 um, the two directions mixed
 
 Every signal pin is 0.024 um wide and reaches 0.084 um into the tile. The ring pins sit on the
-M5 tracks (0.048 um grid), 0.240 or 0.288 um apart, which spreads the 512 bits evenly over a
-third of the width at 0.270 um on average. Their positions are set by the floorplan script
-(flow/ep_tile/floorplan.tcl, section Ring pins), bit 0 furthest west, so they only change with
-the outline.
+M5 track grid (0.048 um), 0.240 or 0.288 um apart, which spreads the 512 bits over the middle
+third at 0.270 um on average. The floorplan script computes them from the outline (section Ring
+pins of flow/ep_tile/floorplan.tcl), so they change only with the outline.
 
 The west and east pins are placed by the pin placer on every second M4 track (0.096 um pitch),
 anywhere between 2 um inside the top and bottom of the exchange band (y = 211.52 to 297.52 um).
-Their order and exact places can change from one run to the next, so the chip should take them
-from the hand-off LEF of the run it integrates.
+Their order and exact places can change from one run to the next, so the chip takes them from
+the hand-off LEF of the run it integrates.
+
+Revision B moves the 512 ``ring_out`` pins by a third of the width, onto the east third of the
+south edge, on the same M5 grid and in the same order with bit 0 furthest west. The ECO places
+``ring_out[0]`` at x = 276.300 um and ``ring_out[511]`` at 414.108 um (computed in the ECO
+session of run revb1, against an east third from 276.156 um). No revision B database has been
+written yet, so these positions are not yet in any LEF. Every other pin keeps its revision A
+place, because revision B's sign-off freezes every pin but ``ring_out``.
 
 The hand-off LEF obstructs M1 to M9 over the whole outline. Chip routes therefore go around the
 tile and join it only at the edge pins and the M9 supply straps. The tile routes its own signals
@@ -79,10 +86,39 @@ Clocks
      - the AHB-Lite slave only, asynchronous to ``eval_clk``
 
 Both clocks are timed with 38 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation
-each way, and both run at 10 ns in scan shift. The eval clock is built by hand from its
-west-edge pin as one buffered line for each group of sinks, with a local tree at the end of
-each line, and every early group is delayed until all groups meet the latest (the tile plan,
-section Clock and scan). The fabric clock has a plain tree over the hub.
+each way, and both run at 10 ns in scan shift.
+
+The eval clock is built by hand. From its west-edge pin a root buffer drives one buffered line
+for each group of sinks (the north ring strip, the south ring strip, the port registers, the
+hub's free-running registers, the hub's clock gates and the clock pin of each partition), with a
+local tree at the end of each line. A register left more than 50 um from its leaf buffer gets a
+buffer of its own, which in run r10 were the two hub registers ``u_regs.ld_req_q[1]`` and
+``[3]`` at the east clusters' pins. Every early group is delayed until all groups meet the latest
+one, once on placement estimates at the tree stage and again in the ECO on the extracted
+parasitics (the tile plan, section Clock and scan). The fabric clock has a plain tree over the
+hub.
+
+Each partition builds its own eval tree to a stated mean arrival of 300 ps at SS, within 30 ps.
+The signed-off partitions read 289.6 ps (cluster, run r6) and 297.8 ps (exchange, run r9) at their
+port registers, both estimates. The flat limits are an insertion delay of at most 595 ps and a
+skew of at most 100 ps, shared between the levels at SS as follows (the tile plan, section Clock
+and scan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget
+   * - partition tree, latest sink
+     - 345 ps
+   * - top line to a partition pin
+     - 220 ps
+   * - margin for routing against the tree stage's estimate
+     - 30 ps
+   * - total
+     - 595 ps
+
+The tile's latency as measured:
 
 .. list-table::
    :header-rows: 1
@@ -92,70 +128,76 @@ section Clock and scan). The fabric clock has a plain tree over the hub.
      - TT
      - FF
      - run
-   * - ``eval_clk`` group means after balancing, the partitions counted at the middle of their
-       views' clock latency
-     - 548 to 565 ps (estimate)
+   * - ``eval_clk`` mean arrival at the 1,168 port registers
+     - 537.4 ps
+     - 424.0 ps
+     - 360.9 ps
+     - r10, sign-off clocks group
+   * - farthest ``eval_clk`` port register from that mean (limit 62.5 ps)
+     - 27.5 ps
+     - 20.6 ps
+     - 16.9 ps
+     - r10, sign-off clocks group
+   * - ``fabric_clk`` mean arrival at the 90 port registers
+     - 142.9 ps
+     - 108.5 ps
+     - 89.1 ps
+     - r10, sign-off clocks group
+   * - farthest ``fabric_clk`` port register from that mean
+     - 2.8 ps
+     - 2.6 ps
+     - 2.9 ps
+     - r10, sign-off clocks group
+   * - ``eval_clk`` group means as the last routed balance measured them, before its four delay
+       buffers, the partitions counted at the middle of their views' clock tree latency
+     - 520.8 to 543.8 ps (estimate)
+     - not measured
+     - not measured
+     - r10, ECO round 2 (flow)
+   * - ``eval_clk`` insertion over all 12,571 sinks, partitions flat
+     - 503.2 to 612.5 ps, mean 542.3 ps, skew 109.3 ps (estimate)
+     - not measured
+     - 336.1 to 416.7 ps, mean 371.1 ps, skew 80.6 ps (estimate)
+     - r10, flat clock check
+   * - ``fabric_clk`` insertion over its 101 sinks
+     - 140.1 to 145.5 ps
+     - not measured
+     - 86.5 to 92.0 ps
+     - r10, flat clock check
+   * - clock tree arcs of the hand-off Liberty views
+     - not yet available
+     - not yet available
+     - not yet available
      -
-     -
-     - r3, tree stage
-   * - ``eval_clk`` mean arrival at the port registers
-     - 513.3 ps
-     - 405.7 ps
-     - 345.9 ps
-     - r4 sign-off
-   * - farthest ``eval_clk`` port register from that mean
-     - 36.2 ps
-     - 21.2 ps
-     - 17.1 ps
-     - r4 sign-off
-   * - ``eval_clk`` insertion over every sink, partitions flat
-     - 493.3 to 656.8 ps, skew 163.5 ps (estimate)
-     -
-     - 333.1 to 470.0 ps, skew 136.9 ps (estimate)
-     - r4 flat clock check
-   * - ``fabric_clk`` mean arrival at the port registers
-     - 123.8 ps
-     - 93.5 ps
-     - 76.5 ps
-     - r4 sign-off
-   * - ``eval_clk`` clock tree path arcs of the Liberty views, min to max over rise and fall
-     - 237 to 298 ps
-     - 195 to 227 ps
-     - 172 to 192 ps
-     - r4 hand-off views
-   * - ``fabric_clk`` clock tree path arcs of the Liberty views
-     - 112 to 140 ps
-     - 87 to 102 ps
-     - 72 to 82 ps
-     - r4 hand-off views
 
-The flat targets are an insertion delay of at most 595 ps and a skew of at most 100 ps. Run r4
-misses both, because the latest sinks are cluster memories and cluster registers behind one
-overloaded branch of the cluster's tree, and the earliest are the south ring flops.
+At SS the flat clock misses both limits on one sink, the hub register ``u_regs.ld_req_q[3]`` at
+612.5 ps. Its own buffer mended its pin slew but not the latency of the 130 um wire to it.
+Without it the latest sink is ``u_regs.ld_req_q[1]`` at 593.1 ps and the skew 89.9 ps (run r10).
+This miss is open. The earliest sinks are the exchange's load registers at 503.2 ps.
 
-Note that the views' clock tree arcs read about half of the sign-off's mean arrival at the port
-registers. The cause has not been traced yet, so the chip's clock budget should use the sign-off
-and flat figures above and not the views' arcs until the closure run's views have been checked.
+No hand-off view has been written from run r10 yet. In the views of run r4 the clock tree arcs
+read about half of the sign-off's mean arrival at the port registers, and the cause was never
+found. The view script has changed since (see Hand-off views), but until the arcs of a new view
+have been compared with the figures above, the chip's clock budget takes the sign-off and flat
+figures and not the views' arcs.
 
 Port budgets
 ------------
 
 The tile's constraints give every port an outside share of the period, as an input or output
 delay. It counts from the mean clock arrival at the tile's own port registers, not from the
-clock pin (``signoff help timing``). After the tree the constraints take the register nearest
-that mean as the reference at every corner, so the tile's insertion delay does not use up the
-chip's share. For example, an ``xin`` bit may reach its pin up to 500 ps after the mean arrival,
-which at SS in run r4 is 513.3 + 500 = 1013.3 ps after the edge at the ``eval_clk`` pin. The tile
-keeps the rest of the period less the 38 ps uncertainty for its register, its wire to the pin
-and setup.
+clock pin (``signoff help timing``). After the tree the constraints take the register whose
+arrival is nearest that mean as the reference at every corner, so the tile's insertion delay does
+not use up the chip's share. For example, an ``xin`` bit may reach its pin up to 500 ps after the
+mean arrival, which at SS in run r10 is 537.4 + 500 = 1037.4 ps after the edge at the
+``eval_clk`` pin. The tile keeps the rest of the period less the 38 ps uncertainty for its
+register, its wire to the pin and setup.
 
 The minimum delays are 0 ps in both directions, so an input may change from the tile's mean
 arrival on and an output holds at least until then. Every input is timed with a
 BUFx4_ASAP7_75t_L driving it, the clock pins included, and every output with a 10 fF load.
 
-Functional mode:
-
-.. list-table::
+.. list-table:: Functional mode
    :header-rows: 1
 
    * - ports
@@ -212,80 +254,171 @@ bounded to 10 ns. The scan ports are functional-mode ports too, because the chai
 still meet the pins while the chains hold, and they are timed at half of their chain's clock
 period.
 
-In revision B the exchange budgets meet between two tiles. A neighbour's ``xout`` is valid
-522 ps after its own mean arrival, and this tile's ``xin`` may arrive up to 690 ps after its own,
-which leaves 168 ps for the wire between the two pins and the skew between the two tiles' port
-registers. In revision A they do not meet in this way, since a neighbour's ``xout`` is only
-promised 712 ps after its mean arrival, later than the 500 ps at which ``xin`` expects it. Revision
-A's tile-to-tile exchange timing therefore rests on the layout's actual edge timing, which comes
-with the revision A closure run, as does the timing of the revision A layout against the revision
-B budgets (the design review, row S3).
+The exchange ports of neighbouring tiles are wired pin to pin. A result leaves on ``xout`` in the
+clock in which the neighbour samples it on ``xin``, with no stage between the tiles (the tile
+interface, section Emulated cycle). In revision B the two budgets meet. A neighbour's ``xout`` is
+valid 522 ps after its own mean arrival, and this tile's ``xin`` may arrive up to 690 ps after
+its own, which leaves 168 ps for the wire between the two pins and the skew between the two
+tiles' port registers. In revision A they do not meet in this way, since a neighbour's ``xout``
+is only promised 712 ps after its mean arrival, later than the 500 ps at which ``xin`` expects
+it. Tile-to-tile exchange timing in revision A therefore rests on the layout's actual edge
+timing. Revision A's layout of run r9, timed against revision B's budgets with an estimate of
+the longer ring exit wire, kept setup +117.6 ps from ``xin``, +373.2 ps to ``xout`` and
++294.2 ps to ``ring_out`` at SS, and hold +58.5, +43.4 and +72.0 ps at FF (``make
+revb-headroom``, the flow's extraction). The same figures for run r10 are not yet available.
 
-Inside the tile the partitions keep their own port budgets, which the chip does not see but
-which set the tile's internal margins (the tile plan, section Partition port budgets).
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the tile the partitions keep budgets of their own. The chip does not see them, but they
+set the tile's internal margins (the tile plan, section Partition port budgets). Each partition
+port is timed with a BUFx4_ASAP7_75t_L driver and a 5 fF load.
 
 .. list-table::
    :header-rows: 1
 
-   * - partition ports
+   * - port group
      - outside
      - inside
      - reason
-   * - every port of ``ep_cluster`` and ``ep_exchange`` but clock and reset, in functional mode
+   * - every port of ``ep_cluster`` and ``ep_exchange`` but clock and reset, functional mode
      - 70% (875 ps)
-     - 30% (337 ps after the uncertainty)
-     - Each port meets a register just inside, so a path from one partition to another keeps at
-       least 40% of the period (500 ps) for the channel.
-   * - ``eval_rst_n`` (the synchronized reset)
+     - 337 ps after the uncertainty
+     - Each port meets a register just inside, so a path from one partition to another keeps
+       at least 40% of the period (500 ps) for the channel.
+   * - ``eval_rst_n`` (the synchronized reset), functional mode
      - 40% (500 ps)
-     - 60% (750 ps)
+     - 712 ps after the uncertainty
      - The reset fans out unregistered inside the partition.
+   * - ``port_in`` and ``port_out`` of ``ep_exchange``, revision B
+     - 72% (900 ps)
+     - 312 ps after the uncertainty
+     - Revision B keeps the tile's port registers at the east edge, so the 19.1 um of port strip
+       between them and the exchange's east pins falls to these paths. The exchange gives it
+       25 ps of its 337 ps.
    * - every port, scan shift
      - 70% of 10 ns (7,000 ps)
-     - 3,000 ps
+     - 2,962 ps after the uncertainty
      - The same rule at the shift period.
 
 Power
 -----
 
 The tile has one supply, VDD and VSS at 0.7 V, and its only supply pins are straps on M9. There
-are ten of each, 1.6 um wide and 43.2 um apart, running from y = 1.071 um to 495.189 um. They
-come in pairs with VSS 2 um west of VDD, with VSS at x = 5.28 + 43.2k um and VDD at
-x = 7.28 + 43.2k um for k = 0 to 9 (run r4 LEF). Below them the tile has an M8 mesh of the same
-width and pitch, M7 straps 0.544 um wide every 21.6 um that land on the partitions' M6 supply
-pins, M5 and M6 straps every 5.4 um and M1 and M2 rails over its own rows
-(flow/ep_tile/pdn.tcl). The sign-off's IR check takes every M9 strap as an ideal supply along
-its whole length, so the chip's grid should reach all twenty straps.
+are 19 of each, 1.6 um wide and 21.6 um apart, running from y = 1.071 um to 495.189 um. They come
+in pairs with VSS 2 um west of VDD. The VSS straps span x = 5.28 + 21.6k to 6.88 + 21.6k um and
+the VDD straps x = 7.28 + 21.6k to 8.88 + 21.6k um, for k = 0 to 18 (run r10 DEF). The sign-off's IR check takes every M9 strap as an ideal supply along its whole
+length, so the chip's grid must reach all 38 straps.
 
-The currents below are the sign-off power at the typical corner on the bench's workload program
-divided by 0.7 V. The per-instance powers that the r4 IR check used sum to the same 389.5 mW. Each
-partition counts with the power of its own run r3, and the SRAM share of that power is only what
-their Liberty views and stated powers give, so all of these are estimates. The activity comes
-from a simulation without cell delays, so glitch power is left out.
+Below the pins the grid is as follows (flow/ep_tile/pdn.tcl). The widths and pitches are derived
+in the tile plan, section Tile grid, and they replace the r4 grid (M7 at 21.6 um, M8 and M9 at
+43.2 um), which was too weak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch a rail
+     - reaches
+   * - M9 (vertical, the tile's pins)
+     - 1.6 um
+     - 21.6 um
+     - the whole core
+   * - M8 (horizontal)
+     - 1.6 um
+     - 21.6 um
+     - the whole core
+   * - M7 (vertical)
+     - 0.544 um
+     - 10.8 um
+     - the whole core, landing on the partitions' M6 supply pins
+   * - M5 and M6
+     - 0.12 and 0.288 um
+     - 5.4 um
+     - the strips, channels, hub and port strip, stopping 1 um from each partition
+   * - M1 and M2
+     - 0.018 um
+     - every row
+     - the tile's own rows
+
+VDD and VSS straps of a layer stand side by side, 0.096 um apart on M7 and 0.4 um apart on M8
+and M9. The partitions carry their own grid up to their M6 pins.
+
+The currents below are the sign-off power at the typical corner on the bench's workload program,
+divided by 0.7 V. Each partition counts with the power of its own signed-off run, and the SRAM
+share of that power is only what their Liberty views and stated powers give, so all of these
+are estimates. The activity comes from a simulation without cell delays, so glitch power is left
+out.
 
 .. list-table::
    :header-rows: 1
 
    * - load
-     - power (run r4, estimate)
-     - current per rail
+     - power (estimate)
+     - current a rail
+     - run
    * - ``u_cluster0`` to ``u_cluster3``, each
-     - 82.49 mW
+     - 82.45 mW
      - 117.8 mA
+     - r6
    * - ``u_exchange``
-     - 49.51 mW
+     - 49.50 mW
      - 70.7 mA
+     - r9
    * - the tile's own cells
-     - 10.00 mW
-     - 14.3 mA
+     - 10.07 mW
+     - 14.4 mA
+     - r10
    * - tile
-     - 389.48 mW
-     - 556.4 mA
+     - 389.37 mW
+     - 556.2 mA
+     - r10
 
-The static drop with ideal supplies on the M9 straps was 8.2% on VDD and 7.9% on VSS in run r4,
-against the top's 2% share of the 3% budget. The worst nodes are the partitions' centres, and
-the tile's own cells reached 3.4%, so the M7 straps over the partitions are too few. This is
-open, and the grid and its figures will change with the closure run.
+Static drop is limited to 3% a rail for any cell, shared as 1% inside each partition and 2% in
+the top, since the drops add. Every drop figure below is static, with ideal supplies on the M9
+straps and the powers above, so every one is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+     - run
+   * - tile, sign-off (each partition loaded at one node)
+     - 3.29% (23.0 mV at ``u_cluster2``)
+     - 3.51% (24.5 mV at ``u_cluster1``)
+     - r10, sign-off ir group
+   * - tile, spread loads (``make check-ir-tile``, limit 2%)
+     - 0.640% (4.46 mV)
+     - 0.720% (5.05 mV)
+     - r10
+   * - ``ep_cluster``, its own sign-off (limit 1%)
+     - 0.866%
+     - 0.906%
+     - r6
+   * - ``ep_exchange``, its own sign-off (limit 1%)
+     - 0.545%
+     - 0.531%
+     - r9
+   * - cluster and tile summed (``make check-ir``, limit 3%)
+     - 1.506%
+     - 1.626%
+     - r6 and r10
+
+The sign-off's solver gives an instance one current node at its centre. For a hardened partition
+that means its whole current enters the tile's grid at one point, and the figure measures the
+path to that point rather than the grid. The voltage file again lists each partition as a single
+node at its centre, and the worst points are those nodes (``u_cluster2`` at 110.115, 109.263 um
+on VDD, ``u_cluster1`` at 316.131, 399.321 um on VSS). The sign-off row is therefore open as a
+tool limit, and the project's own check stands in. ``make check-ir-tile`` solves both rails of
+the final database with OpenROAD from the tile's M9 pins, as the sign-off does, with the top's
+cells at their sign-off powers. It replaces each partition by load blocks that cover its M6 pin
+stripes in pieces of about 5.4 um, each carrying its share of the partition's current by length,
+and fails above 2%. ``make check-ir`` then adds the worst partition's own sign-off drop. With the
+spread loads the worst nodes of run r10 are the tile's own cells at the north and south edges, a
+hold buffer in the south strip on VDD and a clock buffer of the north ring strip on VSS.
 
 Reset and test
 --------------
@@ -305,39 +438,57 @@ Normal start-up, with both clocks running:
 
 An eval reset keeps the memory contents, and the first cycle after it is a full-evaluation
 cycle. The lengths and the effects of each reset are given in the tile interface, section
-Resets.
+Resets. Throughout, ``ring_out[i]`` follows ``ring_in[i]`` two eval clocks later, reset included,
+as long as ``scan_en`` is low.
 
 In test, ``test_mode`` is 1 for both shift and capture, and ``scan_en`` is 1 to shift and 0 to
 capture. Test mode bypasses the reset synchronizers, so each reset pin acts on its logic at the
-next clock edge, and the tester must hold both reset pins steady while the chains shift. The
-clocks may run apart during shift, because no chain mixes clock domains.
+next clock edge, and the tester holds both reset pins steady while the chains shift (the scan
+shift check holds them at 1). The clocks may run apart during shift, because no chain mixes clock
+domains. Scan is full. All 12,587 scan flops are on the chains, and only the six stages of the
+three reset synchronizers (eval, fabric, and the eval reset as the fabric side sees it) are left
+out, because they need an asynchronous reset, which no ASAP7 scan flop has.
 
-.. list-table::
+.. list-table:: Chains (run r10, scan shift check)
    :header-rows: 1
 
    * - chain
      - clock
-     - stages (run r4)
+     - stages
+     - inverts
+     - contents from ``scan_in`` to ``scan_out``
    * - 0
      - ``eval_clk``
-     - 2,864
+     - 3,120
+     - no
+     - ``u_cluster0`` to ``u_cluster3`` (661 each), ``u_exchange`` (123), ring stage 1 bits 0 to
+       255, 97 of the top's other eval flops
    * - 1
      - ``eval_clk``
-     - 2,869
+     - 3,125
+     - yes
+     - ``u_cluster0`` to ``u_cluster3`` (662 each), ``u_exchange`` (124), ring stage 1 bits 256
+       to 511, 97 of the top's other eval flops
    * - 2
      - ``eval_clk``
-     - 2,864
+     - 3,120
+     - no
+     - as chain 0, with ring stage 2 bits 0 to 255
    * - 3
      - ``eval_clk``
-     - 2,869
+     - 3,125
+     - yes
+     - as chain 1, with ring stage 2 bits 256 to 511
    * - 4
      - ``fabric_clk``
      - 97
+     - yes
+     - every ``fabric_clk`` scan flop
 
-Chains 0 to 3 each pass the tile's own eval flops, then ``u_cluster0`` to ``u_cluster3`` and
-``u_exchange``. The reset synchronizers and the ring's 1,024 flops are left out of the chains, so
-``ring_out`` follows ``ring_in`` two eval clocks later in every mode, test included, and the
-chip's ring keeps passing data through the tile during scan.
+The ring's 1,024 flops are on chains 0 to 3, 256 on each. While ``scan_en`` is high they shift
+chain data and ``ring_out`` carries it, so the chip must not take ring data from a tile whose
+chains shift (the tile interface, section Trace ring). The chain order is set by placement, so
+the test patterns must come from the netlist of the run being integrated.
 
 Early end
 ---------
@@ -373,9 +524,10 @@ Two registers make the handshake safe across tiles:
        steps of one cycle into the first steps of the next, whose levels then never run (the
        design review, row S5). Requests taken with ``k`` below ``ENDGUARD`` are ignored, and
        ``cyc_idle`` is 0 while steps 0 to 3 are issued.
-     - The host writes the chip's round trip in eval clocks, from the tiles' ``cyc_idle`` through
-       the chip's combining registers to ``cyc_end_req``. It is a property of the chip, not of
-       the tile.
+     - The host writes the chip's round trip in eval clocks, from the edge at which the tiles'
+       ``cyc_idle`` changes to the edge at which they sample ``cyc_end_req``. The tile bench
+       answers within one clock and uses 1, and a chip with ``R`` register stages on the way
+       writes ``R + 1``. It is a property of the chip, not of the tile.
 
 Both registers reset to 0, which leaves the hold-off off and takes every request from step 0
 on, so the host writes both before it sets ``ENABLE``.
@@ -383,8 +535,9 @@ on, so the host writes both before it sets ``ENABLE``.
 Revision B
 ----------
 
-Revision B keeps the ports, the behaviour and the outline (both revisions' limits hold the same
-die-area goal). It differs in two places.
+Revision B keeps the ports, the behaviour, the outline and the clock tree (both revisions'
+limits hold the same die-area goal). It is an ECO on revision A's final databases that moves the
+ring exit and tightens the exchange budgets, and it differs in the following.
 
 .. list-table::
    :header-rows: 1
@@ -394,15 +547,65 @@ die-area goal). It differs in two places.
      - revision B
    * - ``ring_out`` pins
      - middle third of the south edge, under their ``ring_in`` pins
-     - east third of the south edge (from x = 276.16 um), same order with bit 0 furthest west
+     - east third of the south edge, from x = 276.300 um (bit 0) to 414.108 um (bit 511), same
+       order (run revb1, ECO session)
    * - ``ring_out`` routes
      - straight down from stage 2
-     - east along the south strip on M4 and M6, which revision A already keeps free of other
-       routes from x = 277.97 um to the east edge, up to y = 21.33 um (run r3 floorplan)
+     - east along the south strip on M4 and M6, which revision A keeps free of other routes from
+       x = 278.61 um to the east edge, up to y = 21.33 um (run r10 floorplan)
    * - ``xin``, ``xout`` budgets
      - 500 ps outside
      - 690 ps outside, 522 ps inside for the register's clock-to-output and its path to the pin
+   * - ``u_exchange``
+     - the exchange of run r9
+     - the same routed exchange, repaired by sizing and buffering for its 900 ps ``port_in`` and
+       ``port_out`` budgets
+   * - clusters
+     - the clusters of run r6
+     - the same
 
 The ring, cycle-control, host and scan budgets stay as in revision A, the ring's at 625 ps.
-Revision B has not been built yet, so its exact pin positions and every figure of it come with
-its own runs.
+Revision B's first run (revb1) reached no final database at either level, so its pin positions
+are not yet in a database and none of its timing, power or IR figures are available. They come
+with its own runs.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions, revision A into build/handoff/reva and
+revision B into build/handoff/revb, one folder for each level. Revision A has ``ep_cluster``,
+``ep_exchange`` and ``ep_tile``. Revision B has ``ep_exchange`` and ``ep_tile``, since its
+clusters are revision A's. Revision A's views are made from the final databases in build,
+currently the tile of run r10 on the clusters of run r6 and the exchange of run r9, and revision
+B's from the ECO's final databases, which do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the final layout
+   * - ``LEVEL.lef``
+     - the abstract, with the pins and every used layer obstructed over the whole outline
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - the timing views at SS, TT and FF
+   * - ``LEVEL.v``
+     - the final netlist
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the final extraction, the same file at every corner since the kit has one set of
+       extraction rules
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode. Revision B's functional SDC is revision A's with the
+       exchange budgets at 690 ps.
+
+Each Liberty view is written by OpenROAD's ``write_timing_model`` in a session of its own, one
+corner a session, with propagated clocks, zero source latency and the final extraction. With
+several corners in one session the fast view had taken the slow clock-to-output. The session
+reads the level's functional SDC without its ``set_driving_cell`` lines, because the model
+counts a clock port's driving cell into every arc, so the chip's own drivers set the transitions
+at the pins. The tile's views are timed with the partition views it was closed with.
+
+``make handoff`` has not yet been run on run r10, so its views and their figures are not yet
+available. The views now in build/handoff/ep_tile are those of run r4, written before the split
+into revisions, and they do not match the r10 tile.
