@@ -192,7 +192,11 @@ set_propagated_clock [all_clocks]
 # Far sinks
 # The clustering still left two hub registers that sit at the eastern clusters' pins on
 # leaves 128 and 136 um away (run r10), and one of them broke the clock pin slew limit at
-# TT (run r9). A register over 50 um from its leaf buffer gets a buffer of its own beside it.
+# TT (run r9). A register over 50 um from its leaf buffer gets a buffer of its own. With
+# that buffer beside the register and fed from the leaf, the register came 17.5 ps
+# over the flat insertion limit (run r10), so the buffer now takes its input from the net
+# ahead of the leaf buffer and sits halfway along the wire, which saves one buffer stage
+# and about half of the wire's delay.
 set far_sinks {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -213,13 +217,24 @@ foreach net [$block getNets] {
   }
 }
 foreach iterm $far_sinks {
-  set input [$iterm getNet]
+  set leaf [[$iterm getNet] getFirstOutput]
+  set input [[[$leaf getInst] findITerm A] getNet]
+  lassign [$leaf getAvgXY] - leaf_x leaf_y
   lassign [$iterm getAvgXY] - x y
   set name clkfar_[[$iterm getInst] getName]
   regsub -all {[^A-Za-z0-9_]} $name _ name
+  # Halfway along the path up or down from the leaf and then along the register's channel
+  set half [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / 2.0}]
+  if {$half > abs($y - $leaf_y)} {
+    set buffer_x [expr {$leaf_x + ($x > $leaf_x ? 1 : -1) * ($half - abs($y - $leaf_y))}]
+    set buffer_y $y
+  } else {
+    set buffer_x $leaf_x
+    set buffer_y [expr {$leaf_y + ($y > $leaf_y ? 1 : -1) * $half}]
+  }
   $iterm disconnect
-  $iterm connect [clock_buffer $name $input [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  puts "far sink [[$iterm getInst] getName] on a buffer of its own"
+  $iterm connect [clock_buffer $name $input [expr {$buffer_x / $dbu}] [expr {$buffer_y / $dbu}]]
+  puts "far sink [[$iterm getInst] getName] on a buffer of its own, fed from [$input getName]"
 }
 
 # Balancing

@@ -13,7 +13,10 @@ set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.2
+set_global_routing_layer_adjustment M4-M6 0.2
+# Half of M7's tracks over the partitions are closed below, and the ring's straight spans
+# take three of every nine, so M7 keeps a smaller reserve.
+set_global_routing_layer_adjustment M7 0.0
 
 # Ring spans on M7
 # Over the partitions only M7 is free, but spans that lie over a middle channel between
@@ -70,6 +73,43 @@ foreach cluster {u_cluster0 u_cluster1 u_cluster2 u_cluster3} {
     odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$right - $dbu}] $bottom $right $top
   }
 }
+
+# Every other M7 track over the clusters in the ring's columns
+# The ring's spans took neighbouring M7 tracks for their whole 200 um over a cluster,
+# which gave a span up to 48 fF of coupling and 384 ps of slew at SS (run r10). A spacing
+# rule on the spans made the router 3.6 times slower, so here the odd tracks are closed
+# by obstructions. A wire on an even track then keeps a free track on each side, and other
+# nets that cross there get the same spacing. The obstructions are half a wire wide: at a
+# full wire width the global router took the even tracks beside them for blocked as well.
+set ring_left {}
+set ring_right {}
+foreach bterm [$block getBTerms] {
+  if {[string match ring_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend ring_left [$box xMin]
+    lappend ring_right [$box xMax]
+  }
+}
+set ring_left [expr {[tcl::mathfunc::min {*}$ring_left] - 2 * $dbu}]
+set ring_right [expr {[tcl::mathfunc::max {*}$ring_right] + 2 * $dbu}]
+set m7 [$tech findLayer M7]
+set track_pitch [expr {round(0.064 * $dbu)}]
+set track_offset [expr {round(0.016 * $dbu)}]
+set half_width [expr {[$m7 getWidth] / 4}]
+set closed 0
+foreach cluster {u_cluster0 u_cluster1 u_cluster2 u_cluster3} {
+  set box [[$block findInst $cluster] getBBox]
+  set left [expr {max($ring_left, [$box xMin])}]
+  set right [expr {min($ring_right, [$box xMax])}]
+  set first [expr {($left - $track_offset) / $track_pitch}]
+  for {set track [expr {$first | 1}]} {$track * $track_pitch + $track_offset < $right} {incr track 2} {
+    set x [expr {$track * $track_pitch + $track_offset}]
+    odb::dbObstruction_create $block $m7 [expr {$x - $half_width}] [$box yMin] [expr {$x + $half_width}] [$box yMax]
+    incr closed
+  }
+}
+puts [format "M7: %d track obstructions over the clusters from %.1f to %.1f um" $closed \
+  [expr {double($ring_left) / $dbu}] [expr {double($ring_right) / $dbu}]]
 
 # Route
 # Nets from the hub to the eastern clusters have both ends west of the middle channel

@@ -3,8 +3,9 @@
 # each bit's cells are placed at its own x, every fourteenth bit in a row. The spans' pins
 # then follow one another at the bits' pitch. Cells stacked at one x had put seven spans
 # into one global routing cell, over its M7 capacity, and the router sent spans down the
-# channels instead (run r9). A pin that would lie under an M7 strap is moved clear of it,
-# which the rows leave room for, so that every span can climb to M7 where it ends.
+# channels instead (run r9). The spans are spread evenly over the M7 between the strap
+# pairs, so that every span can climb to M7 where it ends and no span has to be moved
+# clear of a strap, which had put the moved spans beside the spans at the pair's edges.
 # Between the stages each bit gets a repeater in both channels, so the wire over a
 # partition is never longer than the partition. The first stage's inverter and the
 # repeaters are sized for such a span at SS, where an INVx3 left 264 ps on a 187 um span
@@ -52,6 +53,42 @@ proc clear_of_straps {x span} {
   set west [site_x [expr {$zone - $pin_right}] down]
   set east [site_x [expr {$zone + $::zone_width - $pin_left}] up]
   return [expr {$x - $west <= $east - $x ? $west : $east}]
+}
+
+# Span positions
+# Each bit's spans lie at one x, its share of the M7 outside the strap zones across the
+# middle third. A cell is then placed so that its span pin lies at that x.
+set ring_left [expr {[lindex $ring_x 0] - $bit_pitch / 2}]
+set ring_right [expr {[lindex $ring_x end] + $bit_pitch / 2}]
+set free {}
+set zone [expr {$zone_left + floor(($ring_left - $zone_left) / $strap_pitch) * $strap_pitch}]
+set from $ring_left
+while {$from < $ring_right} {
+  set to [expr {min($ring_right, $zone)}]
+  if {$to > $from} {
+    lappend free $from $to
+  }
+  set from [expr {max($from, $zone + $zone_width)}]
+  set zone [expr {$zone + $strap_pitch}]
+}
+set free_length 0.0
+foreach {from to} $free {
+  set free_length [expr {$free_length + $to - $from}]
+}
+set span_x {}
+for {set bit 0} {$bit < $ring_bits} {incr bit} {
+  set left [expr {($bit + 0.5) * $free_length / $ring_bits}]
+  foreach {from to} $free {
+    if {$left <= $to - $from} {
+      lappend span_x [expr {$from + $left}]
+      break
+    }
+    set left [expr {$left - ($to - $from)}]
+  }
+}
+proc origin_for {x span} {
+  lassign $span pin_left pin_right
+  return [site_x [expr {$x - ($pin_left + $pin_right) / 2}] down]
 }
 
 # Orientation of the row at a height
@@ -125,11 +162,12 @@ set ring_east 0.0
 set strap_moves 0
 for {set bit 0} {$bit < $ring_bits} {incr bit} {
   set row [expr {$bit % $group_bits}]
-  set x [site_x [expr {[lindex $ring_x $bit] - $bit_pitch / 2}] down]
-  set north_x [clear_of_straps $x $north_span]
-  set south_x [clear_of_straps $x $south_span]
-  set repeater_x [clear_of_straps $x $repeater_span]
-  incr strap_moves [expr {($north_x != $x) + ($south_x != $x) + ($repeater_x != $x)}]
+  set x [lindex $span_x $bit]
+  set north_x [clear_of_straps [origin_for $x $north_span] $north_span]
+  set south_x [clear_of_straps [origin_for $x $south_span] $south_span]
+  set repeater_x [clear_of_straps [origin_for $x $repeater_span] $repeater_span]
+  incr strap_moves [expr {($north_x != [origin_for $x $north_span]) + ($south_x != [origin_for $x $south_span])
+    + ($repeater_x != [origin_for $x $repeater_span])}]
 
   # The database keeps the netlist's escaped brackets in these names.
   set north [$block findInst "u_ring_north.stage\\\[$bit\\\]\$_DFF_P_"]
@@ -172,4 +210,5 @@ for {set bit 0} {$bit < $ring_bits} {incr bit} {
   }
   incr moved
 }
-puts "ring: $moved bits in $group_bits rows, [expr {2 * $moved}] repeaters, $strap_moves cells moved clear of the M7 straps"
+puts [format "ring: %d bits in %d rows at a pitch of %.3f um, %d repeaters, %d cells moved clear of the M7 straps" \
+  $moved $group_bits [expr {$free_length / $ring_bits}] [expr {2 * $moved}] $strap_moves]

@@ -157,11 +157,14 @@ case $stage in
     cp "$BUILD_DIR/orfs/reports/asap7/$LEVEL/base/synth_stat.txt" "$BUILD_DIR/reports/synth_stat.txt"
     ;;
   eco)
-    # Two rounds, each on the extraction of the database before it
+    # Three rounds, each on the extraction of the database before it. Buffers that the
+    # second round put on long nets came back from routing with 340 to 376 ps at their
+    # inputs (run r10), so a third round looks at the second's wires. A round with nothing
+    # to repair routes nothing.
     : > "$log"
     source_db=$BUILD_DIR/5_route.odb
     drc=$BUILD_DIR/reports/5_route_drc.rpt
-    for target in 5_3_eco_1 5_3_eco; do
+    for target in 5_3_eco_1 5_3_eco_2 5_3_eco; do
       EXTRACT_DB=$source_db taskset -c "$CPUS" /usr/bin/time -v openroad -no_init -no_splash -exit \
         flow/scripts/extract.tcl >> "$log" 2>&1
       # The router can stop on a pin left without an access point (DRT-1231); the round
