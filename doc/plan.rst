@@ -286,14 +286,23 @@ the outline is about 414 x 496 um, 1.2 times as tall as wide.
      - 18 um
      - rows under 14 um beside a macro get no taps
 
-Each bit's flop and inverter, and its repeater in each channel, are placed at the x of its pin,
-every fourteenth bit in a row, so consecutive spans leave their cells 0.27 um apart and every span
-finds M7 tracks above its own pins. A cell whose span pin would lie within 0.3 um of an M7 strap
-pair is moved clear of it. With the cells stacked seven to an x, a group's seven spans met in one
-global routing cell and the router sent the surplus down the channels on M3 and M5 (run r9,
-runs/r10-tile-ring.rst). A span over a partition is about 200 um of M7, which an INVx6 or a BUFx6f
-drives within the slew limit unless neighbouring spans couple onto it along its whole length:
-73 spans with another span on both neighbouring tracks reached up to 384 ps at SS (run r10).
+Each bit's flop and inverter, and its repeater in each channel, are placed so that all of the
+bit's span pins lie at one x, every fourteenth bit in a row. The bits take the M7 between the
+strap pairs of the middle third in equal shares, 0.224 um apart, so no span has to move clear of
+a strap. With the cells stacked seven to an x, a group's seven spans met in one global routing
+cell and the router sent the surplus down the channels on M3 and M5 (run r9,
+runs/r10-tile-ring.rst). Where spans were instead moved to the edge of a strap pair, they piled
+up beside the pair (run r11, runs/r11-tile-spacing.rst).
+
+A span over a cluster is about 200 um of M7, which an INVx6 or a BUFx6f drives within the slew
+limit unless neighbouring spans couple onto it along its whole length: 73 spans with another
+span on both neighbouring tracks reached up to 384 ps at SS (run r10). Over the clusters every
+other M7 track in the ring's columns is therefore closed by an obstruction half a wire wide, so
+that every wire there keeps a free track on at least one side, and M7 keeps no reserve at global
+routing. Over the exchange the spans are half as long and the band is left open. The ECO routes
+again a span that leaves M7 for more than 25 um or misses 300 ps at its load, with the closures
+within 1.5 um of it taken off, and a span along the middle channel between the clusters, which
+is not closed, gets a repeater halfway.
 
 Revision B moves the 512 exit pins a third of the width east. M5 and M7 run vertically, so the
 move must use M4 and M6, which give 36.5 tracks per um of strip height together: 512 bits need
@@ -350,9 +359,10 @@ drives one buffered line for each group of sinks: the north ring strip, the sout
 port registers east of the exchange, the hub's free-running registers, the hub's clock gates, and
 the clock pin of each partition. The lines run only in the west channel, the strips, the channels
 above and below the exchange band and the channel between the east and west clusters, with a
-buffer every 80 um. Below the end of each line the tool builds a local tree, and a register left
-more than 50 um from its leaf buffer gets a buffer of its own beside it (two hub registers at the
-east clusters' pins). Each group is then
+buffer every 80 um. Below the end of each line the tool builds a local tree. A register left more than 50 um from
+its leaf buffer (two hub registers at the east clusters' pins) gets a buffer of its own, halfway
+along its wire and fed from the net ahead of the leaf buffer, since beside the register it left
+that register 17.5 ps over the flat insertion limit (run r10). Each group is then
 measured at the slow corner: the mean arrival at its registers, or for a partition the arrival at
 its pin plus the middle of the min and max clock tree latency that its view gives. Every group
 that arrives early gets delay buffers in front of the last buffer of its line, in two passes,
@@ -440,6 +450,15 @@ Only new and resized cells are legalized, with every other cell locked, so a rou
 only the nets at those cells. When every cell was free to move, the exchange's first round
 rerouted 1,589 nets, and long nets among them came back with far more wire delay than their
 estimate (setup -86.4 ps after that round, run r9). Hold repair keeps the setup margin too.
+
+The tile's ECO keeps 30 ps of setup margin and runs three rounds, the last to mend what the
+second round's reroute left. A partition's view gives the setup and hold at each input as one
+figure, found with a BUFx4 driving the pin, so a slow edge at the pin lengthens the partition's
+internal path where the tile's timing cannot see it. Flat timing read the reset into cluster 1
+39 ps short with 195 ps of slew at its pin, while the tile read +20.9 ps (run r10). The ECO
+therefore puts a buffer beside every partition input that is within 150 ps of its setup limit
+and over 60 ps of slew (in run r10, the three ``eval_rst_n`` pins), and the setup margin covers
+what remains.
 
 The tile's ECO keeps 26 ps of hold margin. Its input budgets count from the register nearest the
 mean clock arrival, which sign-off picks at each corner and the flow once for both. In run r4 the

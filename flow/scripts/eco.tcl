@@ -276,7 +276,7 @@ proc ring_spans_to_repair {} {
     }
     if {$below > 25 || $slew > 300} {
       puts [format "ring span %s: %.1f um below M7, %.1f ps at its load" [$net getName] $below $slew]
-      lappend repair $net
+      lappend repair $net $below
     }
   }
   close $file
@@ -284,7 +284,7 @@ proc ring_spans_to_repair {} {
   return $repair
 }
 
-proc repair_ring_span {net} {
+proc repair_ring_span {net below} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -324,14 +324,35 @@ proc repair_ring_span {net} {
       incr removed
     }
   }
+  # The incremental global route only redoes nets whose pins changed, and a span whose wire
+  # alone was removed came back on its old guides (run r11, second round), so one pin is
+  # taken off and put back. A span that went off M7 for most of its length is one whose
+  # routing column the global router would not take even with the closures off
+  # (ring_mid[51] in run r11), so its end cells are moved one routing column east and
+  # legalized with the new cells.
+  set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  $net setDoNotTouch 0
+  $load disconnect
+  $load connect $net
+  $net setDoNotTouch 1
+  if {$below > ($high - $low) / $dbu / 2} {
+    set column [expr {round(0.594 * $dbu)}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] inst_x inst_y
+      $inst setLocation [expr {$inst_x + $column}] $inst_y
+      $inst setPlacementStatus PLACED
+    }
+    puts "ring span [$net getName]: end cells moved one routing column east"
+  }
   lappend ::reroute_nets $net
   puts "ring span [$net getName]: $removed M7 closures taken off, routed again"
 }
 
 if {$::env(LEVEL) eq "ep_tile"} {
   set ring_repair [ring_spans_to_repair]
-  foreach net $ring_repair {
-    repair_ring_span $net
+  foreach {net below} $ring_repair {
+    repair_ring_span $net $below
   }
   if {[llength $ring_repair]} {
     estimate_parasitics -placement

@@ -1,0 +1,116 @@
+r11: a free M7 track beside every ring span
+============================================
+
+Run r10 left 73 ring spans over the 320 ps slew limit at SS, each with another span on both
+neighbouring M7 tracks for its whole 200 um over a cluster (48 fF of its 54.6 fF was coupling),
+plus five ECO buffers whose inputs came back from the last round's reroute over the limit, one
+span below M7 at its ends, a flat setup miss at cluster 1's reset and one register over the flat
+insertion limit (runs/r10-tile-ring.rst). A spacing rule on the spans had made the router 3.6
+times slower, so r11 keeps the rule out of the router and shapes the M7 that it sees instead.
+
+Changes
+-------
+
+- Over the clusters, every other M7 track in the ring's columns is closed by an obstruction half
+  a wire wide (``flow/ep_tile/groute.tcl``), so a wire there always has a free track on at least
+  one side. M7 keeps no reserve at global routing.
+- The bits no longer move to the edge of a strap pair when their pins would fall in it: each
+  bit's spans take one x, the bits sharing out the M7 between the pairs evenly, 0.224 um apart
+  (``flow/ep_tile/ring.tcl``).
+- A register over 50 um from its leaf buffer gets its own buffer halfway along the wire, fed
+  from the net ahead of the leaf buffer (``flow/ep_tile/cts.tcl``).
+- The tile's ECO buffers every partition input within 150 ps of its setup limit and over 60 ps
+  of slew beside the pin, keeps 30 ps of setup margin, routes again the ring spans that leave M7
+  for more than 25 um or miss 300 ps at their load, and runs a third round
+  (``flow/scripts/eco.tcl``, ``flow/ep_tile/run_stage.sh``).
+
+Global route
+------------
+
+Each form was globally routed at 8 threads on the clock tree of r11. A span counts as off M7
+when its guides hold more than 5 um of M3 and M5. The forms A to C counted only the spans over
+the exchange and the lower clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - overflow
+     - spans off M7
+   * - r10: no closures
+     - 1
+     - 0 (2 with 8.6 um at their ends)
+   * - A: odd tracks closed over every partition, obstruction one wire wide
+     - 7
+     - 30 (lower and exchange spans only)
+   * - B: as A, half a wire wide
+     - 7
+     - 30 (lower and exchange spans only)
+   * - C: as B, spans spread between the strap pairs
+     - 6
+     - 6 (lower and exchange spans only)
+   * - D: as C, M7 reserve 0.1 instead of 0.2
+     - 3
+     - 2, both over the upper clusters
+   * - E: as D, closures over the clusters only
+     - 3
+     - 2
+   * - F: as E, no M7 reserve
+     - 0
+     - 3, two of them down the middle channel
+   * - r11: as F, closures only within the clusters' x, middle channel open
+     - 1
+     - 1 (``ring_mid[51]``)
+   * - as r11, even tracks closed
+     - 2
+     - 1 (``ring_mid[51]``)
+
+The spans that the strap pairs had displaced were the ones that did not fit (A and B): they
+stood two and three to a routing cell at the pairs' edges, where half the tracks were now gone.
+Spreading the bits between the pairs cured most of it (C). Closing the middle channel's M7 as
+well, where the hub's vertical nets also run, sent two spans down the channel (F), so it was
+left open. ``ring_mid[51]`` went down the west channel with either parity of closed tracks, so
+its cause is local to its routing column and was not found. The ECO handles such a span.
+
+Detailed route
+--------------
+
+The tile routed with 0 violations at 8 threads in 2,994 s (r10: 2,740 s). ``checks/ring_stages.tcl``
+on the routed database:
+
+.. code-block:: text
+
+   FAIL wires: ring span ring_lower_10 has 35.8 um below M7 (M7 200.5 um)
+   FAIL wires: ring span ring_mid\[14\] has 37.0 um below M7 (M7 191.2 um)
+   FAIL wires: ring span ring_mid\[51\] has 470.9 um below M7 (M7 0.0 um)
+   FAIL wires: ring span ring_mid\[52\] has 36.8 um below M7 (M7 185.7 um)
+   ep_tile: ring 512 of 512 bits pass exactly 2 flops (2 flops on 512 bits), 1024 ring flops traced to their clock and scan enable
+
+On the route's extraction (the flow's timing at SS), three ring pins are over the limit, against
+73 in r10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slew at the span's load (SS)
+     - r10
+     - r11
+   * - under 150 ps
+     - 1,131
+     - 1,359
+   * - 150 to 250 ps
+     - 262
+     - 156
+   * - 250 to 320 ps
+     - 70
+     - 18
+   * - over 320 ps
+     - 73
+     - 3
+
+The three are ``ring_mid[51]`` (1,033 ps, routed down the west channel) and ``ring_lower_252``
+and ``ring_lower_294`` (381 and 391 ps, 54 fF each), which run along the open middle channel
+with a span on both sides. The ECO's first round took these three and the four other spans with
+more than 25 um below M7 (``ring_lower_10``, ``ring_mid[14]``, ``[15]`` and ``[52]``, 28.2 to
+37.0 um) for repair: the closures within 1.5 um of the five over the clusters were taken off and
+their wires removed, and the two along the middle channel got a BUFx6f halfway.
