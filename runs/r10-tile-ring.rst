@@ -226,3 +226,28 @@ ECO is not part of the flow.
 The tile's final picture is runs/r10-tile-final.png (the flow's picture of ``6_final.odb``, scaled
 down): the ring's spans cross the middle third on M7 in pink, with their cells in the north and
 south strips and the two channels.
+
+Whole sign-off
+--------------
+
+The final tile of r10 then had a whole ``signoff run`` (4 jobs on 4 cores, alongside run r11),
+the first since r4. It ends in SIGNOFF FAIL, on ``record`` alone: the run's main figures were
+not in runs/signoff.csv, which only a run with ``--record`` writes. Every other group passes or
+fails only on a pending row.
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 2081 s
+   PASS  lvs          7 of 7 items passed, 2593 s
+   PASS  mutants      2 of 2 items passed, 9131 s
+   PASS  drc          3 of 3 items passed, 12760 s
+           note: the deck ran on 420 of the die's 2100 windows; --seed draws others
+   PASS  levels       2 of 2 items passed, 0 s
+   FAIL  record       54 of 55 items passed, 0 s
+           fail listed: 14 figures are not in runs/signoff.csv (--record writes them): cell_area_um2, core_area_um2, die_area_um2, ...
+   SIGNOFF FAIL ep_tile (not signed off): 27 passed; failed: record; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Slack (36 items), clocks (16), corners, parasitics, equiv, rtl, gatesim, bench, coverage,
+crossings, constrained, exceptions, sdc, placement, macros, grid, routing, power, size,
+structure and goals pass. ``electrical`` holds the 78 slew misses and ``ir`` the tool row, both
+as before. DRC set the run's length: 3 h 33 min on four shared cores.

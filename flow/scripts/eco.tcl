@@ -406,7 +406,7 @@ dict for {clock sinks} [::clock_arrival::latencies] {
     $clock [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $far]
 }
 
-# Cells that the repair left alone are locked while the new and resized ones are legalized,
+# Cells that the repair left alone are locked while the new, moved and resized ones are legalized,
 # so that only those move and only their nets are routed again. With every cell free, the
 # first round rerouted 1,589 nets of the exchange, and long nets among them came back with up
 # to 380 ps more wire delay than their estimate (setup -65.9 ps after the last round).
@@ -414,7 +414,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+      && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
