@@ -114,3 +114,46 @@ with a span on both sides. The ECO's first round took these three and the four o
 more than 25 um below M7 (``ring_lower_10``, ``ring_mid[14]``, ``[15]`` and ``[52]``, 28.2 to
 37.0 um) for repair: the closures within 1.5 um of the five over the clusters were taken off and
 their wires removed, and the two along the middle channel got a BUFx6f halfway.
+
+ECO
+---
+
+The ECO's rounds 1 and 2 ran the script of commit b207f1a at 8 threads. Round 1 took 59 min
+and round 2 48 min. The figures are the flow's on each round's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - setup at SS before / after repair
+     - hold at FF before / after repair
+     - cells added
+     - nets rerouted
+   * - 1
+     - +145.2 / +72.1 ps
+     - -2.7 / +26.0 ps
+     - 16 delay buffers of the routed balance, 1 partition input buffer
+       (``u_cluster3/eval_rst_n``), 2 ring repeaters, 160 slew buffers, hold buffers
+     - 2,285
+   * - 2
+     - +66.4 / +46.3 ps
+     - +18.1 / +26.0 ps
+     - 6 delay buffers, 1 partition input buffer (``u_cluster1/eval_rst_n``), 52 slew buffers
+     - 176
+
+The two spans along the middle channel came out of round 1 with their repeaters and passed.
+The five spans over the clusters came back exactly as before: removing a span's wire does not
+make the incremental global route redo the net, so the router followed its old guides. With
+one of the span's pins taken off and put back, a trial on round 1's database gave the four
+spans that dip at their ends new guides on M7 with 2.3 um of M3 and M5, and ``ring_mid[51]``
+new guides on M7 only after its end cells had moved one routing column east (176.7 um of M7
+and 16.0 um of M3 and M5). Round 2 itself found the five spans unchanged.
+
+Round 2's session wrote its database and then stopped on a script error, because the script
+file had been edited while the session ran (the interpreter reads its script as it goes). The
+third round ran with the script of commit cf1876b, which carries both changes above. Its
+reroute of 53 nets ended with no violation, but the final placement check failed: the ring
+inverter that the span repair had moved was locked where it stood, over two input buffers,
+because the lock kept every cell whose master had not changed (DPL-0033). No database came of
+that round. The lock now also requires an unchanged place (commit 42b32d8), which has not run
+yet. The final database of r11 is therefore round 2's, taken through final and GDS.
