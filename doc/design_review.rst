@@ -150,8 +150,11 @@ records. Each names the case that fails, the fix, and the run or check that cove
        four forms and none routed (runs r7 and r8). No repeater is added after routing (run r5
        showed legalization scattering them).
      - ring check, which fails a span taller than 50 um with more than 30 um below M7: 111 spans
-       of run r4, 46 of run r9 and one of run r10 fail it; r10 still has 73 ring pins over the
-       slew limit, on spans between two other spans on M7 (open)
+       of run r4, 46 of run r9, one of run r10 and four of run r11 fail it. Run r11 closes every
+       other M7 track over the clusters and spreads the spans between the strap pairs, and the
+       ring spans over 320 ps fell from 73 (r10) to one, ``ring_mid[51]``, which the global
+       router sends down the west channel; the ECO's repair of that span and of the three that
+       dip at their ends has not completed a round (open, runs/r11-tile-spacing.rst)
    * - L3
      - The tile's grid is too weak for about 0.4 W: 8.2% drop at sign-off.
      - Strap widths and pitches derived from each partition's current and the top's 2% share
@@ -166,18 +169,22 @@ records. Each names the case that fails, the fix, and the run or check that cove
        buffer of their own (run c2), and the tile's groups balanced again on the routed
        parasitics.
      - cluster port skew passes sign-off (run r6, 96 ps in r3); flat clock on run r9: insertion
-       504.7 to 609.8 ps and skew 105.1 ps at SS; on run r10, with no delay buffers on the
-       clusters in the routed balance, 503.2 to 612.5 ps and 109.3 ps, set by the one far
-       register of L7 (593.1 ps and 89.9 ps without it), 80.6 ps at FF. Open
+       504.7 to 609.8 ps and skew 105.1 ps at SS; on run r10 503.2 to 612.5 ps and 109.3 ps, set
+       by the one far register of L7; on run r11, with that register's buffer fed ahead of its
+       leaf, 502.9 to 598.3 ps and 95.4 ps, skew within the limit and two sinks of cluster 0
+       3.3 and 0.4 ps over 595 ps; 79.8 ps at FF. Open
    * - L5
      - Flat timing read setup 5.8 ps and hold 3.4 ps worse inside a cluster than the cluster alone,
        and the tile's input hold missed by 4.6 ps.
      - 10 ps of setup and hold margin in each partition's ECO, 26 ps of hold at the tile's (the
-       plan, section Margins between levels).
+       plan, section Margins between levels). Since the partitions' views give each input's
+       setup as one figure, the tile's ECO keeps 30 ps of setup and buffers every partition input
+       within 150 ps of its setup limit and over 60 ps of slew beside the pin.
      - cluster setup and hold pass sign-off (run r6); the tile's setup and hold pass its sign-off
-       timing groups (runs r9 and r10). Flat timing passes in all four sessions on r9 (setup
-       +46.9 ps at SS, hold +3.3 ps at FF); on r10 the reset into cluster 1 misses setup by
-       39.0 ps flat where the tile's timing with the view reads +20.9 ps (open)
+       timing groups (runs r9 to r11). Flat timing passes in all four sessions on r9; on r10 the
+       reset into cluster 1 missed setup by 39.0 ps flat (195 ps of slew at its pin) where the
+       tile read +20.9 ps; on r11, with a buffer beside that pin, all four sessions pass (setup
+       +29.1 ps at SS, hold +3.5 ps at FF)
    * - L6
      - The cluster's 44 and the exchange's 30 slew misses sit behind hold buffers that no later
        slew repair saw.
@@ -192,8 +199,10 @@ records. Each names the case that fails, the fix, and the run or check that cove
      - The tree stage clusters the tile's sinks within 40 um, so each group has a leaf buffer near
        it, and a register still more than 50 um from its leaf buffer gets a buffer of its own.
      - tile sign-off, clocks group: 66.6 ps at TT on one register in run r9, a hub register at
-       the east clusters' pins 158 um from its buffer; run r10 buffers it and its twin, and every
-       clocks item passes (timing groups only, no whole run yet)
+       the east clusters' pins 158 um from its buffer; runs r10 and r11 buffer it and its twin,
+       and every clocks item passes (r10 in its whole run, r11 in its timing groups). In r11 the
+       buffer sits halfway along the wire and takes the net ahead of the leaf, so the register
+       no longer sets the flat insertion (L4)
    * - L8
      - Revision B freezes the tree, so revision A's layout must leave revision B its port timing.
      - The revision A tile is timed against revision B's budgets before its tree is final.
@@ -203,12 +212,14 @@ records. Each names the case that fails, the fix, and the run or check that cove
        tile of run r9 every timing item passes; the worst ports read setup +117.6 ps from
        ``xin``, +373.2 ps to ``xout`` and +294.2 ps to ``ring_out`` at SS, and hold +58.5,
        +43.4 and +72.0 ps at FF (the flow's extraction), so revision A leaves revision B its
-       port timing
+       port timing. Revision B built on r10 (run revb2) reads +93.1 ps from ``xin``, +333.0 ps to
+       ``xout`` and +261.4 ps to ``ring_out`` at SS, and +65.6 ps of ``xin`` hold at FF, with
+       the clock tree unchanged
    * - L9
      - The landing check took 33 minutes against the 20 aimed at.
      - The partitions' bench parts run beside the tile's, and the mutants get 12 jobs of the 15
        cores.
      - landing check time: 20.6 minutes at commit a4a54c5 on an otherwise idle machine, 31.1
        minutes at 81f4297 beside the tile's ECO and two sign-off runs (43.5 minutes at 0727a6e),
-       set by the tile's bench, coverage and mutants part (1,237 s alone, 1,865 s under load)
-
+       45.1 minutes at 1db4830 held to four cores beside the tile's ECO, set by the tile's
+       bench, coverage and mutants part (1,237 s alone, 2,704 s on four cores)

@@ -8,13 +8,14 @@ south edge. Every eval-clock port meets a register at the tile edge. Behind the 
 holds four clusters and the exchange as hardened partitions, with the hub west of the exchange
 and the port registers east of it (the tile plan, section Floorplan).
 
-Figures come from run r10, the latest routed revision A tile (flow at commit 18d43a6, on the
-clusters of run r6 and the exchange of run r9), unless a row names another run. Its final
-database was judged by the timing, electrical, clocks, IR, power and levels groups of the
-sign-off and by the project's own checks. DRC, LVS and mutants were not part of that run, so
-the tile is not signed off yet. Revision B has no final database, so none of its layout figures
-exist yet. Figures that rest on the SRAMs' typical-only views or on their stated powers are
-marked as estimates.
+Figures come from run r10 (flow at commit 18d43a6, on the clusters of run r6 and the exchange
+of run r9), unless a row names another run. r10 is the last revision A tile with a whole
+sign-off run, which passes DRC, LVS, mutants, slack and clocks and leaves the slew misses and the
+IR tool row open, so the tile is not signed off yet. Run r11 (commit b207f1a) changes the routing
+of the ring, the clock of two hub registers and the ECO, keeps the pins, and has had only the
+timing groups of the sign-off; its figures are in the run's record and not yet in this note.
+Revision B was built on r10 in run revb2, and its figures name that run. Figures that rest on
+the SRAMs' typical-only views or on their stated powers are marked as estimates.
 
 Pins
 ----
@@ -265,7 +266,10 @@ it. Tile-to-tile exchange timing in revision A therefore rests on the layout's a
 timing. Revision A's layout of run r9, timed against revision B's budgets with an estimate of
 the longer ring exit wire, kept setup +117.6 ps from ``xin``, +373.2 ps to ``xout`` and
 +294.2 ps to ``ring_out`` at SS, and hold +58.5, +43.4 and +72.0 ps at FF (``make
-revb-headroom``, the flow's extraction). The same figures for run r10 are not yet available.
+revb-headroom``, the flow's extraction). Revision B itself, built on r10 (run revb2), reads
++93.1 ps from ``xin``, +333.0 ps to ``xout`` and +261.4 ps to ``ring_out`` at SS and +65.6 ps of
+``xin`` hold at FF (the flow's final extraction; the sign-off timing group reads the same worst
+setup and hold, +22.7 and +19.3 ps).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -565,9 +569,13 @@ ring exit and tightens the exchange budgets, and it differs in the following.
      - the same
 
 The ring, cycle-control, host and scan budgets stay as in revision A, the ring's at 625 ps.
-Revision B's first run (revb1) reached no final database at either level, so its pin positions
-are not yet in a database and none of its timing, power or IR figures are available. They come
-with its own runs.
+Revision B's run revb2 built both levels to GDS on revision A's r9 exchange and r10 tile. The
+exchange needed no change for its tighter budgets. The tile moved its 512 exit pins from
+x = 276.300 to 414.108 um and its 512 port buffers with them, sized the stage 2 inverters up,
+and added 10 cells, with the clock tree unchanged (frozen check, 0 changes). Its sign-off timing
+power group reads 341.4 mW. It is not signed off: 127 pins miss the slew limit, 52 of them
+exit buffer inputs whose 138 um nets were routed mostly on M2, and its IR drop and whole run are
+not measured yet (runs/revb2.rst).
 
 Hand-off views
 --------------
@@ -577,7 +585,8 @@ revision B into build/handoff/revb, one folder for each level. Revision A has ``
 ``ep_exchange`` and ``ep_tile``. Revision B has ``ep_exchange`` and ``ep_tile``, since its
 clusters are revision A's. Revision A's views are made from the final databases in build,
 currently the tile of run r10 on the clusters of run r6 and the exchange of run r9, and revision
-B's from the ECO's final databases, which do not exist yet.
+B's from the ECO's final databases (run revb2). The views of r10 and revb2 have not been
+written yet.
 
 .. list-table::
    :header-rows: 1

@@ -157,3 +157,80 @@ inverter that the span repair had moved was locked where it stood, over two inpu
 because the lock kept every cell whose master had not changed (DPL-0033). No database came of
 that round. The lock now also requires an unchanged place (commit 42b32d8), which has not run
 yet. The final database of r11 is therefore round 2's, taken through final and GDS.
+
+Partial sign-off and own checks
+-------------------------------
+
+The final tile was judged by ``--only
+timing,electrical,slack,corners,clocks,ir,power,levels,parasitics`` (6 jobs), so it is no
+sign-off; DRC, LVS and mutants did not run on r11 (they pass on r10, runs/r10-tile-ring.rst).
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 135 s
+           fail slew/func/SS: 7 pins over; worst u_ring_upper_repeater_51/A 0.8523 ns (at most 0.32), eco_slew_105/A 0.4592 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 136 s
+   PASS  clocks       16 of 16 items passed, 217 s
+   OPEN  ir           0 of 2 items passed, 642 s
+   PASS  levels       2 of 2 items passed, 0 s
+   figures: power_mw=388.87 period_ns=1.25 setup_slack_ns=0.062304 hold_slack_ns=0.020785
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r10
+     - r11
+   * - setup at SS, hold at FF (sign-off)
+     - +20.9 ps, +17.4 ps
+     - +62.3 ps, +20.8 ps
+   * - slew at SS
+     - 78 pins, worst 383.7 ps (73 ring spans)
+     - 7 pins, worst 852.3 ps (``ring_mid[51]``; six ECO buffer inputs up to 459.2 ps)
+   * - ring spans over 320 ps at their load (flow)
+     - 73
+     - 1
+   * - ring check, spans below M7
+     - 1
+     - 4 (``ring_mid[51]`` 470.9 um; three at 35.8 to 36.8 um)
+   * - flat timing
+     - func at SS fails, setup -39.0 ps
+     - passes in all four sessions (setup +29.1 ps at SS, hold +3.5 ps at FF)
+   * - flat clock at SS
+     - 503.2 to 612.5 ps, skew 109.3 ps
+     - 502.9 to 598.3 ps, skew 95.4 ps
+   * - flat clock at FF
+     - passes, skew 80.6 ps
+     - passes, skew 79.8 ps
+   * - scan shift
+     - passes
+     - passes, 1,024 ring flops on the chains
+   * - tile IR with spread loads, summed IR
+     - 0.640% and 0.720%, 1.506% and 1.626%
+     - 0.630% and 0.700%, 1.496% and 1.606%
+   * - sign-off IR (point loads, tool row)
+     - 3.29% and 3.51%
+     - 3.29% and 3.51%
+   * - power
+     - 389.4 mW
+     - 388.9 mW
+
+The closures did what they were for: of the spans on M7, none is over the limit. The flat setup
+miss is gone, and the reset into cluster 1 now passes through the buffer that round 2 put beside
+its pin. The far hub register no longer sets the insertion, and skew is within its limit, but
+two sinks of cluster 0 came 3.3 and 0.4 ps over 595 ps (the schedule SRAM's clock in
+``u_sched.g_macro[5]`` and ``sts_work``).
+
+What is still open, each with its cause:
+
+- ``ring_mid[51]`` runs down the west channel on M3 (852 ps at its load). The global router
+  sends it there whatever the closures around it; with its end cells one routing column east it
+  took M7 in a trial. The ECO that does this has not completed a round.
+- Six buffers that round 2 put on long nets are over the limit at their inputs (up to 459 ps),
+  as five were in r10, since no round checked the second round's wires. The third round exists
+  for them and was the one that stopped.
+- Three spans dip below M7 for 35.8 to 36.8 um at their ends. New guides were drawn for them in
+  the trial, which did not go on to detailed routing.
+- Cluster 0's two latest sinks are 3.3 ps and 0.4 ps over the insertion limit.
+
+The picture is runs/r11-tile-final.png (the flow's picture of ``6_final.odb``, scaled down).
