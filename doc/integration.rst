@@ -61,10 +61,10 @@ the hand-off LEF of the run it integrates.
 
 Revision B moves the 512 ``ring_out`` pins by a third of the width, onto the east third of the
 south edge, on the same M5 grid and in the same order with bit 0 furthest west. The ECO places
-``ring_out[0]`` at x = 276.300 um and ``ring_out[511]`` at 414.108 um (computed in the ECO
-session of run revb1, against an east third from 276.156 um). No revision B database has been
-written yet, so these positions are not yet in any LEF. Every other pin keeps its revision A
-place, because revision B's sign-off freezes every pin but ``ring_out``.
+``ring_out[0]`` at x = 276.300 um and ``ring_out[511]`` at 414.108 um, against an east third
+from 276.156 um, in the final database of run revb2. Its hand-off LEF has not been written
+yet. Every other pin keeps its revision A place, because revision B's sign-off freezes every
+pin but ``ring_out``.
 
 The hand-off LEF obstructs M1 to M9 over the whole outline. Chip routes therefore go around the
 tile and join it only at the edge pins and the M9 supply straps. The tile routes its own signals
