@@ -221,5 +221,6 @@ records. Each names the case that fails, the fix, and the run or check that cove
        cores.
      - landing check time: 20.6 minutes at commit a4a54c5 on an otherwise idle machine, 31.1
        minutes at 81f4297 beside the tile's ECO and two sign-off runs (43.5 minutes at 0727a6e),
-       45.1 minutes at 1db4830 held to four cores beside the tile's ECO, set by the tile's
-       bench, coverage and mutants part (1,237 s alone, 2,704 s on four cores)
+       45.1 minutes at 1db4830 held to four cores beside the tile's ECO, and 21.0 minutes at
+       85adb1f on an idle machine, set by the tile's bench, coverage and mutants part (1,261 s
+       there, 2,704 s on four cores)

@@ -96,9 +96,9 @@ Open (signoff/pending lists each miss with its figure and cause):
   not been run on r10, r11 or revb2; doc/integration.rst carries r10's figures;
 - release 1.0 is not made: no single `make signoff` from a clean checkout has passed.
 
-The landing check `make ci` passed in 20.6 minutes on a clean checkout of commit a4a54c5 with no
+The landing check `make ci` passed in 21.0 minutes on a clean checkout of commit 85adb1f with no
 other runs on the machine, and in 45.1 minutes at commit 1db4830 held to four cores beside the
-tile's ECO. The tile's bench, coverage and mutants part (1,237 s alone) sets its length.
+tile's ECO. The tile's bench, coverage and mutants part (1,261 s at 85adb1f) sets its length.
 
 ## Using it
 
