@@ -93,6 +93,45 @@ proc larger_cell {cell} {
   return $best
 }
 
+# The point on the line from the driver to its loads nearest halfway that is 3 um clear of
+# every partition and memory. A halfway point over a partition had been legalized far from
+# the line: a scan hop from cluster 3 to the exchange over cluster 2 came back with 182 um
+# of wire at its buffer and 522 ps at its loads (run r12).
+proc clear_point {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set gap [expr {3 * [$block getDbUnitsPerMicron]}]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] \
+        [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
+    }
+  }
+  for {set step 0} {$step <= 50} {incr step} {
+    foreach t [list [expr {0.5 - $step / 100.0}] [expr {0.5 + $step / 100.0}]] {
+      set x [expr {round($x0 + $t * ($x1 - $x0))}]
+      set y [expr {round($y0 + $t * ($y1 - $y0))}]
+      if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+        continue
+      }
+      set clear 1
+      foreach box $boxes {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [list $x $y]
+      }
+    }
+  }
+  return [list [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}]]
+}
+
 # The edits are made in the database: the resizer's own commands stop on the extracted
 # parasitics (EST-0104).
 proc repair_load_slew {limit} {
@@ -117,7 +156,8 @@ proc repair_load_slew {limit} {
       incr resized
       continue
     }
-    lassign [$inst getLocation] driver_x driver_y
+    # The driver pin's own place: a partition's origin is far from its output pins
+    lassign [$driver getAvgXY] - driver_x driver_y
     set sum_x 0
     set sum_y 0
     set load_iterms [lmap load $loads {sta::sta_to_db_pin $load}]
@@ -137,8 +177,7 @@ proc repair_load_slew {limit} {
       $iterm disconnect
       $iterm connect $output
     }
-    $buffer setLocation [expr {round(($driver_x + $sum_x / $count) / 2.0)}] \
-      [expr {round(($driver_y + $sum_y / $count) / 2.0)}]
+    $buffer setLocation {*}[clear_point $driver_x $driver_y [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     $buffer setPlacementStatus PLACED
     incr buffered
   }
