@@ -93,14 +93,29 @@ proc larger_cell {cell} {
   return $best
 }
 
-# The point on the line from the driver to its loads nearest halfway that is 3 um clear of
-# every partition and memory. A halfway point over a partition had been legalized far from
-# the line: a scan hop from cluster 3 to the exchange over cluster 2 came back with 182 um
-# of wire at its buffer and 522 ps at its loads (run r12).
-proc clear_point {x0 y0 x1 y1} {
+# A point 3 um outside a partition's edge nearest to one of its pins
+proc outside_edge {inst x y} {
+  set box [$inst getBBox]
+  set gap [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set sides [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  switch [lsearch $sides [tcl::mathfunc::min {*}$sides]] {
+    0 { set x [expr {[$box xMin] - $gap}] }
+    1 { set x [expr {[$box xMax] + $gap}] }
+    2 { set y [expr {[$box yMin] - $gap}] }
+    3 { set y [expr {[$box yMax] + $gap}] }
+  }
+  return [list $x $y]
+}
+
+# The point nearest halfway on the line from a driver to its loads that is on a row and 3 um
+# clear of every partition and memory, within its middle three fifths. Failing that, as for
+# a net that fans out to the west edges of two clusters, halfway is moved off the partition
+# under it by the shortest way. The channels between the clusters have rows only where they
+# cross the channels along the exchange, so a point elsewhere in them would be legalized up
+# to 90 um away.
+proc partition_boxes {} {
   set block [ord::get_db_block]
   set gap [expr {3 * [$block getDbUnitsPerMicron]}]
-  set core [$block getCoreArea]
   set boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -109,27 +124,56 @@ proc clear_point {x0 y0 x1 y1} {
         [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
     }
   }
-  for {set step 0} {$step <= 50} {incr step} {
+  return $boxes
+}
+
+proc placeable {x y} {
+  foreach box $::partition_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 0
+    }
+  }
+  foreach row $::row_boxes {
+    lassign $row left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clear_point {x0 y0 x1 y1} {
+  for {set step 0} {$step <= 30} {incr step} {
     foreach t [list [expr {0.5 - $step / 100.0}] [expr {0.5 + $step / 100.0}]] {
       set x [expr {round($x0 + $t * ($x1 - $x0))}]
       set y [expr {round($y0 + $t * ($y1 - $y0))}]
-      if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
-        continue
-      }
-      set clear 1
-      foreach box $boxes {
-        lassign $box left bottom right top
-        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-          set clear 0
-          break
-        }
-      }
-      if {$clear} {
+      if {[placeable $x $y]} {
         return [list $x $y]
       }
     }
   }
-  return [list [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}]]
+
+  set x [expr {round(($x0 + $x1) / 2.0)}]
+  set y [expr {round(($y0 + $y1) / 2.0)}]
+  set best {}
+  foreach box $::partition_boxes {
+    lassign $box left bottom right top
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
+      continue
+    }
+    foreach candidate [list [list $left $y] [list $right $y] [list $x $bottom] [list $x $top]] {
+      lassign $candidate cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {[placeable $cx $cy] && (![llength $best] || $distance < [lindex $best 0])} {
+        set best [list $distance $cx $cy]
+      }
+    }
+  }
+  if {[llength $best]} {
+    return [lrange $best 1 2]
+  }
+  return [list $x $y]
 }
 
 # The edits are made in the database: the resizer's own commands stop on the extracted
@@ -142,7 +186,7 @@ proc repair_load_slew {limit} {
   set buffered 0
   dict for {net loads} [load_slew_violators $limit] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [$net isDoNotTouch]} {
+    if {$driver eq "NULL" || [$net isDoNotTouch] || [dict exists $::slew_buffered_nets [$net getName]]} {
       continue
     }
     set inst [$driver getInst]
@@ -156,8 +200,6 @@ proc repair_load_slew {limit} {
       incr resized
       continue
     }
-    # The driver pin's own place: a partition's origin is far from its output pins
-    lassign [$driver getAvgXY] - driver_x driver_y
     set sum_x 0
     set sum_y 0
     set load_iterms [lmap load $loads {sta::sta_to_db_pin $load}]
@@ -167,6 +209,16 @@ proc repair_load_slew {limit} {
       set sum_y [expr {$sum_y + $y}]
     }
     set count [llength $load_iterms]
+
+    # A partition's output drives through its own small buffer, so ours goes beside the pin.
+    # The scan hops leave clusters 0 and 2 at their west edges for the west edges of clusters
+    # 1 and 3, 206 um across the partition, which read 620 ps at their loads (run r13).
+    lassign [$driver getAvgXY] - driver_x driver_y
+    if {[[$inst getMaster] isBlock]} {
+      set point [outside_edge $inst $driver_x $driver_y]
+    } else {
+      set point [clear_point $driver_x $driver_y [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
     while {[$block findInst eco_slew_[incr ::slew_buffer_count]] ne "NULL"
            || [$block findNet eco_slew_net_$::slew_buffer_count] ne "NULL"} {}
     set buffer [odb::dbInst_create $block $buffer_master eco_slew_$::slew_buffer_count]
@@ -177,14 +229,25 @@ proc repair_load_slew {limit} {
       $iterm disconnect
       $iterm connect $output
     }
-    $buffer setLocation {*}[clear_point $driver_x $driver_y [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    $buffer setLocation {*}$point
     $buffer setPlacementStatus PLACED
+    dict set ::slew_buffered_nets [$net getName] 1
     incr buffered
   }
   puts "load slew repair: $resized drivers sized up, $buffered buffers inserted"
   return [expr {$resized + $buffered}]
 }
 set slew_buffer_count 0
+set partition_boxes [partition_boxes]
+set row_boxes [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+
+# A buffered net keeps the extracted wire of its old loads until the next round's extraction,
+# so its new load reads the old slew. It is buffered once a round: buffering it again on that
+# reading had put five buffers in a row beside one cluster pin (run r13).
+set slew_buffered_nets {}
 
 # Partition inputs
 # A partition's view gives each input's setup as one figure, found with a BUFx4 driving
@@ -211,16 +274,8 @@ proc buffer_partition_inputs {slew_limit slack_limit} {
       if {[get_property $pin slew_max] <= $slew_limit || [get_property $pin slack_max] >= $slack_limit} {
         continue
       }
-      # 3 um outside the partition's nearest edge
       lassign [$iterm getAvgXY] - x y
-      set gap [expr {3 * [$block getDbUnitsPerMicron]}]
-      set sides [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-      switch [lsearch $sides [tcl::mathfunc::min {*}$sides]] {
-        0 { set x [expr {[$box xMin] - $gap}] }
-        1 { set x [expr {[$box xMax] + $gap}] }
-        2 { set y [expr {[$box yMin] - $gap}] }
-        3 { set y [expr {[$box yMax] + $gap}] }
-      }
+      lassign [outside_edge $inst $x $y] x y
       set name eco_pin_[incr ::pin_buffer_count]
       set buffer [odb::dbInst_create $block $buffer_master $name]
       set output [odb::dbNet_create $block ${name}_net]
