@@ -476,6 +476,18 @@ therefore puts a buffer beside every partition input that is within 150 ps of it
 and over 60 ps of slew (in run r10, the three ``eval_rst_n`` pins), and the setup margin covers
 what remains.
 
+A load pin still over 300 ps of slew after the resizer's repair gets a buffer of its own. The
+scan hops leave clusters 0 and 2 at their west edges for the west edges of clusters 1 and 3, so
+they cross a whole cluster (206 um), and the cluster's own output buffer reads 402 ps at the
+pin and 620 ps at the far end (run r13, first ECO round). A partition output therefore gets its
+buffer beside the pin, just outside the partition. Any other buffer goes on the line from its
+driver to its loads, at the point nearest halfway that is on a row and clear of the partitions,
+or, where that line runs over a partition, off the partition by the shortest way. The channels
+between the clusters have rows only where they cross the channels along the exchange. A net
+that got a buffer keeps its old extracted wire until the next round, so it is not buffered
+again in the same round. The first round of run r13, before these rules, had put five buffers
+in a row beside one cluster pin.
+
 The tile's ECO keeps 26 ps of hold margin. Its input budgets count from the register nearest the
 mean clock arrival, which sign-off picks at each corner and the flow once for both. In run r4 the
 two were a south ring flop at 325 ps and a port register at 341 ps at the fast corner, and
