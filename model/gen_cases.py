@@ -940,7 +940,7 @@ def tracker_scan():
     base = tracker_variant(TRACKER_VARIANTS - 1)
     steps = TRACKER_STEPS
     prog = Program("tracker_%d" % TRACKER_VARIANTS, 1013 + TRACKER_VARIANTS, steps=steps,
-                   cycles=2 + 2 * 4 * 4, flags=FLAG_CYCLE_COUNTS)
+                   cycles=2 + 2 * 4 * 4, flags=FLAG_CYCLE_COUNTS | FLAG_NEXT_PROGRAM)
     prog.read_back_all = False
     dst = list(range(4)) + [16 + s - 4 for s in range(4, 20)] + [208 + s - 20
                                                                    for s in range(20, steps + 1)]
@@ -988,8 +988,81 @@ def tracker_scan():
     return prog
 
 
+CHAIN_DIGIT = 10
+CHAIN_FILL = 11
+
+
+def tracker_fronts(cluster):
+    """Half-words that some tracker variant writes in the step just before a level start."""
+    return {tracker_destinations(v)[first - 1] for v in range(TRACKER_VARIANTS)
+            for first in tracker_starts(cluster) if first}
+
+
+def repoint(lanes, word_map):
+    return [(table, [None if ref is None else (2 * word_map[ref[0] >> 1] + (ref[0] & 1), ref[1])
+                     for ref in refs]) for table, refs in lanes]
+
+
+def words_read(lanes):
+    """Words in order of first use, with the halves read of each."""
+    words = {}
+    for _, refs in lanes:
+        for ref in refs:
+            if ref is not None:
+                words.setdefault(ref[0] >> 1, set()).add(ref[0] & 1)
+    return words
+
+
+def tracker_chain(base):
+    # Levels of one step from step 4 on, each reading only the half-word of the step just before
+    # it and words that no step writes, so its gate hangs on the change that the step in EV is
+    # about to write. The lanes and the inbound routing are the last program's, with the operand
+    # words moved. Every step from 4 on changes its received bits in cycle 2 alone: cycle 1 has
+    # change bits left from the full cycle and no change, cycle 2 the reverse, and EVALS is read
+    # after each cycle. In every cluster steps 4 to 30 write the sixteen half-words of low digit
+    # 10, one for each high digit, and eleven more that no tracker variant writes in front of a
+    # level. All are lower halves, the only half that some of the lanes read.
+    prog = Program("tracker_%d" % (TRACKER_VARIANTS + 1), 1013 + TRACKER_VARIANTS + 1,
+                   steps=TRACKER_STEPS, cycles=4, flags=FLAG_CYCLE_COUNTS)
+    prog.read_back_all = False
+    steps = prog.steps
+    rng = prog.rng
+    digit = [CHAIN_DIGIT + 16 * k for k in range(16)]
+    for c in range(m.CLUSTERS):
+        spare = [h for h in range(2 * CHAIN_DIGIT + 2, m.HALVES - 6, 2)
+                 if h % 16 != CHAIN_DIGIT and h not in tracker_fronts(c)]
+        fill = [spare[(2 * i + 1) * len(spare) // (2 * CHAIN_FILL)] for i in range(CHAIN_FILL)]
+        dst = [0, 2, 4, 6] + sorted(digit + fill) + [m.HALVES - 2]
+        constants = [w for w in range(m.NET_WORDS) if w not in {h >> 1 for h in dst}][-4:]
+        prog.allocate(c, dst)
+        prog.randomize_net(c)
+        prog.levels(c, [0] + list(range(4, steps + 1)))
+        for s in range(steps + 1):
+            lanes = base.lanes[c][s]
+            words = words_read(lanes)
+            front = dst[s - 1] if s >= 4 else None
+            chosen = next((w for w, halves in words.items()
+                           if front is not None and front & 1 in halves), None)
+            if s >= 4 and chosen is None:
+                raise ValueError("tracker chain: step %d reads no half of parity %d"
+                                 % (s, front & 1))
+            others = iter(constants)
+            word_map = {w: (front >> 1 if w == chosen else next(others)) for w in words}
+            prog.put(c, s, repoint(lanes, word_map), rcv=s in base.rcv[c])
+    prog.fields = [list(f) for f in base.fields]
+    prog.routed = set(base.routed)
+    row = [rng.getrandbits(64) for _ in range(steps + 1)]
+    changed = [value ^ sum(rng.randrange(1, 1 << 16) << (16 * c) for c in range(m.CLUSTERS))
+               for value in row]
+    prog.xin = [list(row), list(row), changed, list(changed)]
+    prog.base = base
+    return prog
+
+
 def tracker():
-    return [tracker_variant(v) for v in range(TRACKER_VARIANTS)] + [tracker_scan()]
+    programs = [tracker_variant(v) for v in range(TRACKER_VARIANTS)] + [tracker_scan()]
+    programs.append(tracker_chain(programs[-1]))
+    return programs
 
 
 # Rules that a compiled program must obey
@@ -1152,6 +1225,10 @@ def check_intent(prog, load, tile, results):
                       for c in later for x in range(1, m.CLUSTERS)))
     elif name.startswith("exchange_"):
         ok = tile.evals == 64 * tile.clocks
+    elif name == "tracker_%d" % (TRACKER_VARIANTS + 1):
+        chain = list(range(5, prog.steps + 1))
+        ok = all(ran(results, c, x) == (chain if c == 2 else [])
+                 for c in later for x in range(m.CLUSTERS))
     elif name == "tracker_%d" % TRACKER_VARIANTS:
         ok = all(ran(results, 3 + 2 * i, x) == ([0, 1, 2, 3, 28, 29, 30, 31] if x == c else [])
                  for i, (c, _) in enumerate(prog.scan_events) for x in range(m.CLUSTERS))
