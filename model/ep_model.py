@@ -109,6 +109,7 @@ class CycleResult:
         self.xout = [0] * (steps + 1)
         self.open = []
         self.known = []
+        self.changed = []
         self.full = False
         self.evals = 0
 
@@ -359,6 +360,7 @@ class Tile:
         for s in range(last + 1):
             results = [0] * CLUSTERS
             opened = [False] * CLUSTERS
+            changed = 0
             known = []
             for c in range(CLUSTERS):
                 step = schedule[c][s]
@@ -430,6 +432,7 @@ class Tile:
                     self.tracker[c] |= bit
                     set_by[c][step.dst] = s
                     result.last_change = s
+                    changed |= 1 << c
                 else:
                     self.tracker[c] &= ~bit
                     set_by[c].pop(step.dst, None)
@@ -454,6 +457,7 @@ class Tile:
 
             result.open.append(opened)
             result.known.append(None if None in known or not known else min(known))
+            result.changed.append(changed)
             count = sum(opened)
             if count:
                 result.last_open = s

@@ -19,6 +19,7 @@ FLAG_IDLE_END = 2
 FLAG_INBOUND_HOLD = 4
 FLAG_NEXT_PROGRAM = 8
 FLAG_CYCLE_COUNTS = 16
+FLAG_END_BY = 32
 
 
 def truth(function):
@@ -109,6 +110,7 @@ class Program:
         self.steps = steps
         self.cycles = cycles
         self.flags = flags
+        self.holdoff = HOLDOFF
         self.dst = [None] * m.CLUSTERS
         self.lanes = [dict() for _ in range(m.CLUSTERS)]
         self.rcv = [set() for _ in range(m.CLUSTERS)]
@@ -178,7 +180,7 @@ class Program:
 
     def build(self):
         """Load image as (address, data) pairs in write order."""
-        load = [(m.REG_STEPS, self.steps), (m.REG_HOLDOFF, HOLDOFF)]
+        load = [(m.REG_STEPS, self.steps), (m.REG_HOLDOFF, self.holdoff)]
         for c in range(m.CLUSTERS):
             words = []
             for s in range(self.steps + 1):
@@ -1023,7 +1025,7 @@ def tracker_chain(base):
     # 10, one for each high digit, and eleven more that no tracker variant writes in front of a
     # level. All are lower halves, the only half that some of the lanes read.
     prog = Program("tracker_%d" % (TRACKER_VARIANTS + 1), 1013 + TRACKER_VARIANTS + 1,
-                   steps=TRACKER_STEPS, cycles=4, flags=FLAG_CYCLE_COUNTS)
+                   steps=TRACKER_STEPS, cycles=4, flags=FLAG_CYCLE_COUNTS | FLAG_NEXT_PROGRAM)
     prog.read_back_all = False
     steps = prog.steps
     rng = prog.rng
@@ -1059,9 +1061,61 @@ def tracker_chain(base):
     return prog
 
 
+SCAN_CHANGE = 4
+SCAN_LEVELS = [0, SCAN_CHANGE, SCAN_CHANGE + 3, SCAN_CHANGE + 6, TRACKER_STEPS - 3]
+SCAN_HOLDOFF = 4
+
+
+def tracker_found(base):
+    # The chain program with levels of three steps and more: step 4 (in the level of steps 4 to
+    # 6) changes its received bits, and the next level (steps 7 to 9) reads it, so a scan
+    # restarted by that change reads the next level in the clock before it enters EV. That level
+    # runs and changes nothing, and nothing else has work, so cyc_idle must rise once its
+    # hold-off is over, long before the final level. Each cluster has such a cycle of its own,
+    # followed by one in which only the level at step 4 runs on the change bit left from it.
+    # Level 0 runs in every cycle and changes nothing. Its hold-off covers the clocks before the
+    # change of step 4 reaches cyc_idle, which would otherwise let the cycle end as soon as the
+    # scan from the start of the cycle is through. Cycle 1 runs the levels that read their own
+    # steps' halves, changed in the full cycle, and cycle 2 runs level 0 alone.
+    # A short hold-off leaves room for an early end, and the testbench checks the latest step
+    # at which each cycle may end.
+    change, found = SCAN_CHANGE, SCAN_CHANGE + 3
+    prog = Program("tracker_%d" % (TRACKER_VARIANTS + 2), 1013 + TRACKER_VARIANTS + 2,
+                   steps=TRACKER_STEPS, cycles=3 + 2 * m.CLUSTERS,
+                   flags=FLAG_IDLE_END | FLAG_END_BY)
+    prog.read_back_all = False
+    prog.holdoff = SCAN_HOLDOFF
+    steps = prog.steps
+    rng = prog.rng
+    for c in range(m.CLUSTERS):
+        dst = base.dst[c]
+        prog.allocate(c, dst)
+        prog.net[c] = list(base.net[c])
+        prog.levels(c, SCAN_LEVELS)
+        prog.always[c].add(0)
+        for s in range(steps + 1):
+            lanes = base.lanes[c][s]
+            if s == found:
+                words = words_read(lanes)
+                word_map = {w: w for w in words}
+                word_map[dst[found - 1] >> 1] = dst[change] >> 1
+                lanes = repoint(lanes, word_map)
+            prog.put(c, s, lanes, rcv=s in base.rcv[c])
+    prog.fields = [list(f) for f in base.fields]
+    prog.routed = set(base.routed)
+    row = [rng.getrandbits(64) for _ in range(steps + 1)]
+    prog.xin = [list(row), list(row), list(row)]
+    for c in range(m.CLUSTERS):
+        row[change - 4] ^= rng.randrange(1, 1 << 16) << (16 * c)
+        prog.xin += [list(row), list(row)]
+    prog.base = base
+    return prog
+
+
 def tracker():
     programs = [tracker_variant(v) for v in range(TRACKER_VARIANTS)] + [tracker_scan()]
     programs.append(tracker_chain(programs[-1]))
+    programs.append(tracker_found(programs[-1]))
     return programs
 
 
@@ -1133,6 +1187,38 @@ def run(load, prog, ends):
 
 def snapshot(tile):
     return [list(tile.net[c]) for c in range(m.CLUSTERS)]
+
+
+END_LATENCY = 4
+
+
+def end_deadline(prog, result):
+    """Latest step at which a cycle that the testbench ends on cyc_idle may end, or None.
+
+    The tile has work left until the hold-off of its last ungated step has run out, that step's
+    results have left the exchange, and each cluster's scan has read every level after the step
+    in EV when its last change bit was set (or every level, from the start of the cycle). A read
+    takes one clock, and a level fetch takes at most one more per level, so with levels of two
+    steps or more the scan needs at most two clocks a level. Clock 0 issues step 0. From the
+    clock in which no work is left, the scan's work flag, the cluster's status register and the
+    port register delay cyc_idle by three clocks, and the end request seen with step k makes
+    k + 1 the last step.
+    """
+    if result.full:
+        return None
+    ready = [4]
+    for s, opened in enumerate(result.open):
+        if any(opened):
+            ready += [s + 6 + prog.holdoff, s + 10]
+    for c in range(m.CLUSTERS):
+        changes = [s for s, changed in enumerate(result.changed) if changed >> c & 1]
+        restart, passed = (changes[-1] + 6, changes[-1] + 1) if changes else (1, -1)
+        remaining = [(first, last) for first, last in prog.level_spans(c) if first > passed]
+        if any(first == last for first, last in remaining):
+            return None
+        ready.append(restart + 2 * len(remaining) + 1)
+    last = max(ready) + END_LATENCY
+    return last if last < prog.steps else None
 
 
 def check_idle_end(load, prog, reference_tile, reference):
@@ -1229,6 +1315,15 @@ def check_intent(prog, load, tile, results):
         chain = list(range(5, prog.steps + 1))
         ok = all(ran(results, c, x) == (chain if c == 2 else [])
                  for c in later for x in range(m.CLUSTERS))
+    elif name == "tracker_%d" % (TRACKER_VARIANTS + 2):
+        spans = dict(zip(SCAN_LEVELS, SCAN_LEVELS[1:]))
+        found = list(range(SCAN_CHANGE + 3, spans[SCAN_CHANGE + 3]))
+        after = list(range(SCAN_CHANGE, spans[SCAN_CHANGE]))
+        first = list(range(SCAN_CHANGE))
+        own = [found, after]
+        ok = (all(ran(results, 2, x) == first for x in range(m.CLUSTERS))
+              and all(ran(results, 3 + 2 * c + k, x) == first + (own[k] if x == c else [])
+                      for c in range(m.CLUSTERS) for k in range(2) for x in range(m.CLUSTERS)))
     elif name == "tracker_%d" % TRACKER_VARIANTS:
         ok = all(ran(results, 3 + 2 * i, x) == ([0, 1, 2, 3, 28, 29, 30, 31] if x == c else [])
                  for i, (c, _) in enumerate(prog.scan_events) for x in range(m.CLUSTERS))
@@ -1284,7 +1379,7 @@ def emit(prog, load, expect, results, evals, clocks):
     os.makedirs(folder, exist_ok=True)
     header = "// generated by model/gen_cases.py, program %s, seed %d" % (prog.name, prog.seed)
     flags = prog.flags
-    meta = [prog.steps, HOLDOFF, prog.cycles, len(load), len(expect), evals, clocks, flags,
+    meta = [prog.steps, prog.holdoff, prog.cycles, len(load), len(expect), evals, clocks, flags,
             prog.cycles]
     write_hex(os.path.join(folder, "meta.hex"), header, meta)
     write_hex(os.path.join(folder, "load.hex"), header, pairs(load))
@@ -1307,6 +1402,11 @@ def emit(prog, load, expect, results, evals, clocks):
     write_hex(os.path.join(folder, "end.hex"), header, end)
     write_hex(os.path.join(folder, "active.hex"),
               header + "\n// per cycle: last step that ran or changed a half-word", active)
+    if flags & FLAG_END_BY:
+        late = [end_deadline(prog, result) for result in results]
+        write_hex(os.path.join(folder, "late.hex"),
+                  header + "\n// per cycle: latest last step when the cycle is ended on cyc_idle",
+                  [m.MASK32 if step is None else step for step in late])
     write_hex(os.path.join(folder, "open.hex"),
               header + "\n// per cycle and step: clusters that did not gate the step in bits 3:0,"
               "\n// and in bits 15:8 the step whose change opened its level (FF: known at"

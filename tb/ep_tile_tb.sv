@@ -54,6 +54,7 @@ module ep_tile_tb;
   logic [31:0] xout_image  [0:PORT_WORDS-1];
   logic [31:0] end_image   [0:CYCLE_SLOTS-1];
   logic [31:0] active_image[0:CYCLE_SLOTS-1];
+  logic [31:0] late_image  [0:CYCLE_SLOTS-1];
   logic [31:0] open_image  [0:PORT_WORDS/2-1];
 
   int          steps;
@@ -913,6 +914,7 @@ module ep_tile_tb;
       for (int i = 0; i <= cycles; i++) begin
         end_image[i]    = NONE;
         active_image[i] = NONE;
+        late_image[i]   = NONE;
       end
       if (flags[0]) begin
         end_image[cycles - 1] = SENTINEL;
@@ -929,6 +931,12 @@ module ep_tile_tb;
         $readmemh({dir, "/active.hex"}, active_image);
         if (active_image[cycles - 1] === SENTINEL)
           fail($sformatf("%s/active.hex shorter than %0d words", dir, cycles));
+      end
+      if (flags[5]) begin
+        late_image[cycles - 1] = SENTINEL;
+        $readmemh({dir, "/late.hex"}, late_image);
+        if (late_image[cycles - 1] === SENTINEL)
+          fail($sformatf("%s/late.hex shorter than %0d words", dir, cycles));
       end
     end
     $display("program %s: STEPS %0d HOLDOFF %0d cycles %0d load %0d expect %0d flags %0h",
@@ -1462,7 +1470,8 @@ module ep_tile_tb;
                        latency - 1));
     end
 
-    for (int c = 1; c < cycles; c++)
+    // a program with deadlines has its cycle ends checked rather than reported
+    for (int c = 1; c < cycles && !flags[5]; c++)
       if (eng_cycle_last[c - 1] < steps)
         $display("FIGURE %s_restart_gap_cycle%0d_clocks %0d", program_name, c, eng_gap[c]);
 
@@ -1479,8 +1488,12 @@ module ep_tile_tb;
           fail($sformatf("cycle %0d ended at step %0d before its last active step %0d", c,
                          eng_cycle_last[c], active_image[c]));
         end
+        // cyc_idle held low after the work that the levels leave, so the end came too late
+        if (late_image[c] != NONE && eng_cycle_last[c] > int'(late_image[c]))
+          fail($sformatf("cycle %0d ended at step %0d, after step %0d, by which its work is over",
+                         c, eng_cycle_last[c], late_image[c]));
       end
-      for (int c = 1; c < cycles; c++)
+      for (int c = 1; c < cycles && !flags[5]; c++)
         $display("FIGURE %s_cycle%0d_last_step %0d", program_name, c, eng_cycle_last[c]);
       if (program_name == "quiet")
         $display("FIGURE quiet_cycle_last_step_max %0d", worst);
