@@ -89,8 +89,8 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_LEVELS := ep_cluster ep_exchange ep_tile
 OWN_CHECKS := check-floorplan-ep_cluster check-floorplan-ep_exchange check-floorplan-ep_tile \
   check-floorplan-faults check-phys check-phys-faults check-scan-ep_cluster check-scan-ep_exchange \
-  check-scan-ep_tile check-scan-faults check-reset-x check-reset-faults check-flat-timing check-flat-clock \
-  check-flat-faults
+  check-scan-ep_tile check-scan-faults check-reset-x check-reset-faults check-bench-faults check-flat-timing \
+  check-flat-clock check-flat-faults
 
 .PHONY: signoff own-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff: handoff

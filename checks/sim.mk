@@ -12,8 +12,10 @@ SIM_THREADS ?= 3
 SCAN_LEVELS := ep_cluster ep_exchange ep_tile
 SCAN_SHIFT := python3 checks/scan_shift.py
 RESET_X := python3 checks/reset_x.py
+BENCH_FAULTS := python3 checks/bench_faults.py
 
-.PHONY: $(addprefix check-scan-,$(SCAN_LEVELS)) check-reset-x check-scan-faults check-reset-faults
+.PHONY: $(addprefix check-scan-,$(SCAN_LEVELS)) check-reset-x check-scan-faults check-reset-faults \
+  check-bench-faults
 
 $(addprefix check-scan-,$(SCAN_LEVELS)): check-scan-%:
 	$(SCAN_SHIFT) $* --netlists $(NETLIST_DIR) --work $(SIM_DIR)/scan_$* --threads $(SIM_THREADS)
@@ -73,3 +75,8 @@ $(addprefix reset-fault-,$(RESET_FAULTS)): reset-fault-%:
 	  echo "reset fault $*: the reset check passed the patched RTL"; exit 1; fi
 	@grep -m 3 "^FAIL $(firstword $(subst _, ,$*)):" $(RESET_FAULT_DIR)/$*/check.log \
 	  || { echo "reset fault $*: no $(firstword $(subst _, ,$*)) failure, see $(RESET_FAULT_DIR)/$*/check.log"; exit 1; }
+
+# Each bench fault patches a copy of the RTL, and the tile testbench's run named by the fault's
+# folder must fail on it with the line that the patch names.
+check-bench-faults:
+	$(BENCH_FAULTS) --work $(SIM_DIR)/bench_faults --threads $(SIM_THREADS)
