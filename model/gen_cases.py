@@ -19,6 +19,7 @@ FLAG_IDLE_END = 2
 FLAG_INBOUND_HOLD = 4
 FLAG_NEXT_PROGRAM = 8
 FLAG_CYCLE_COUNTS = 16
+FLAG_END_BY = 32
 
 
 def truth(function):
@@ -109,6 +110,7 @@ class Program:
         self.steps = steps
         self.cycles = cycles
         self.flags = flags
+        self.holdoff = HOLDOFF
         self.dst = [None] * m.CLUSTERS
         self.lanes = [dict() for _ in range(m.CLUSTERS)]
         self.rcv = [set() for _ in range(m.CLUSTERS)]
@@ -178,7 +180,7 @@ class Program:
 
     def build(self):
         """Load image as (address, data) pairs in write order."""
-        load = [(m.REG_STEPS, self.steps), (m.REG_HOLDOFF, HOLDOFF)]
+        load = [(m.REG_STEPS, self.steps), (m.REG_HOLDOFF, self.holdoff)]
         for c in range(m.CLUSTERS):
             words = []
             for s in range(self.steps + 1):
@@ -940,7 +942,7 @@ def tracker_scan():
     base = tracker_variant(TRACKER_VARIANTS - 1)
     steps = TRACKER_STEPS
     prog = Program("tracker_%d" % TRACKER_VARIANTS, 1013 + TRACKER_VARIANTS, steps=steps,
-                   cycles=2 + 2 * 4 * 4, flags=FLAG_CYCLE_COUNTS)
+                   cycles=2 + 2 * 4 * 4, flags=FLAG_CYCLE_COUNTS | FLAG_NEXT_PROGRAM)
     prog.read_back_all = False
     dst = list(range(4)) + [16 + s - 4 for s in range(4, 20)] + [208 + s - 20
                                                                    for s in range(20, steps + 1)]
@@ -988,8 +990,133 @@ def tracker_scan():
     return prog
 
 
+CHAIN_DIGIT = 10
+CHAIN_FILL = 11
+
+
+def tracker_fronts(cluster):
+    """Half-words that some tracker variant writes in the step just before a level start."""
+    return {tracker_destinations(v)[first - 1] for v in range(TRACKER_VARIANTS)
+            for first in tracker_starts(cluster) if first}
+
+
+def repoint(lanes, word_map):
+    return [(table, [None if ref is None else (2 * word_map[ref[0] >> 1] + (ref[0] & 1), ref[1])
+                     for ref in refs]) for table, refs in lanes]
+
+
+def words_read(lanes):
+    """Words in order of first use, with the halves read of each."""
+    words = {}
+    for _, refs in lanes:
+        for ref in refs:
+            if ref is not None:
+                words.setdefault(ref[0] >> 1, set()).add(ref[0] & 1)
+    return words
+
+
+def tracker_chain(base):
+    # Levels of one step from step 4 on, each reading only the half-word of the step just before
+    # it and words that no step writes, so its gate hangs on the change that the step in EV is
+    # about to write. The lanes and the inbound routing are the last program's, with the operand
+    # words moved. Every step from 4 on changes its received bits in cycle 2 alone: cycle 1 has
+    # change bits left from the full cycle and no change, cycle 2 the reverse, and EVALS is read
+    # after each cycle. In every cluster steps 4 to 30 write the sixteen half-words of low digit
+    # 10, one for each high digit, and eleven more that no tracker variant writes in front of a
+    # level. All are lower halves, the only half that some of the lanes read.
+    prog = Program("tracker_%d" % (TRACKER_VARIANTS + 1), 1013 + TRACKER_VARIANTS + 1,
+                   steps=TRACKER_STEPS, cycles=4, flags=FLAG_CYCLE_COUNTS | FLAG_NEXT_PROGRAM)
+    prog.read_back_all = False
+    steps = prog.steps
+    rng = prog.rng
+    digit = [CHAIN_DIGIT + 16 * k for k in range(16)]
+    for c in range(m.CLUSTERS):
+        spare = [h for h in range(2 * CHAIN_DIGIT + 2, m.HALVES - 6, 2)
+                 if h % 16 != CHAIN_DIGIT and h not in tracker_fronts(c)]
+        fill = [spare[(2 * i + 1) * len(spare) // (2 * CHAIN_FILL)] for i in range(CHAIN_FILL)]
+        dst = [0, 2, 4, 6] + sorted(digit + fill) + [m.HALVES - 2]
+        constants = [w for w in range(m.NET_WORDS) if w not in {h >> 1 for h in dst}][-4:]
+        prog.allocate(c, dst)
+        prog.randomize_net(c)
+        prog.levels(c, [0] + list(range(4, steps + 1)))
+        for s in range(steps + 1):
+            lanes = base.lanes[c][s]
+            words = words_read(lanes)
+            front = dst[s - 1] if s >= 4 else None
+            chosen = next((w for w, halves in words.items()
+                           if front is not None and front & 1 in halves), None)
+            if s >= 4 and chosen is None:
+                raise ValueError("tracker chain: step %d reads no half of parity %d"
+                                 % (s, front & 1))
+            others = iter(constants)
+            word_map = {w: (front >> 1 if w == chosen else next(others)) for w in words}
+            prog.put(c, s, repoint(lanes, word_map), rcv=s in base.rcv[c])
+    prog.fields = [list(f) for f in base.fields]
+    prog.routed = set(base.routed)
+    row = [rng.getrandbits(64) for _ in range(steps + 1)]
+    changed = [value ^ sum(rng.randrange(1, 1 << 16) << (16 * c) for c in range(m.CLUSTERS))
+               for value in row]
+    prog.xin = [list(row), list(row), changed, list(changed)]
+    prog.base = base
+    return prog
+
+
+SCAN_CHANGE = 4
+SCAN_LEVELS = [0, SCAN_CHANGE, SCAN_CHANGE + 3, SCAN_CHANGE + 6, TRACKER_STEPS - 3]
+SCAN_HOLDOFF = 4
+
+
+def tracker_found(base):
+    # The chain program with levels of three steps and more: step 4 (in the level of steps 4 to
+    # 6) changes its received bits, and the next level (steps 7 to 9) reads it, so a scan
+    # restarted by that change reads the next level in the clock before it enters EV. That level
+    # runs and changes nothing, and nothing else has work, so cyc_idle must rise once its
+    # hold-off is over, long before the final level. Each cluster has such a cycle of its own,
+    # followed by one in which only the level at step 4 runs on the change bit left from it.
+    # Level 0 runs in every cycle and changes nothing. Its hold-off covers the clocks before the
+    # change of step 4 reaches cyc_idle, which would otherwise let the cycle end as soon as the
+    # scan from the start of the cycle is through. Cycle 1 runs the levels that read their own
+    # steps' halves, changed in the full cycle, and cycle 2 runs level 0 alone.
+    # A short hold-off leaves room for an early end, and the testbench checks the latest step
+    # at which each cycle may end.
+    change, found = SCAN_CHANGE, SCAN_CHANGE + 3
+    prog = Program("tracker_%d" % (TRACKER_VARIANTS + 2), 1013 + TRACKER_VARIANTS + 2,
+                   steps=TRACKER_STEPS, cycles=3 + 2 * m.CLUSTERS,
+                   flags=FLAG_IDLE_END | FLAG_END_BY)
+    prog.read_back_all = False
+    prog.holdoff = SCAN_HOLDOFF
+    steps = prog.steps
+    rng = prog.rng
+    for c in range(m.CLUSTERS):
+        dst = base.dst[c]
+        prog.allocate(c, dst)
+        prog.net[c] = list(base.net[c])
+        prog.levels(c, SCAN_LEVELS)
+        prog.always[c].add(0)
+        for s in range(steps + 1):
+            lanes = base.lanes[c][s]
+            if s == found:
+                words = words_read(lanes)
+                word_map = {w: w for w in words}
+                word_map[dst[found - 1] >> 1] = dst[change] >> 1
+                lanes = repoint(lanes, word_map)
+            prog.put(c, s, lanes, rcv=s in base.rcv[c])
+    prog.fields = [list(f) for f in base.fields]
+    prog.routed = set(base.routed)
+    row = [rng.getrandbits(64) for _ in range(steps + 1)]
+    prog.xin = [list(row), list(row), list(row)]
+    for c in range(m.CLUSTERS):
+        row[change - 4] ^= rng.randrange(1, 1 << 16) << (16 * c)
+        prog.xin += [list(row), list(row)]
+    prog.base = base
+    return prog
+
+
 def tracker():
-    return [tracker_variant(v) for v in range(TRACKER_VARIANTS)] + [tracker_scan()]
+    programs = [tracker_variant(v) for v in range(TRACKER_VARIANTS)] + [tracker_scan()]
+    programs.append(tracker_chain(programs[-1]))
+    programs.append(tracker_found(programs[-1]))
+    return programs
 
 
 # Rules that a compiled program must obey
@@ -1060,6 +1187,38 @@ def run(load, prog, ends):
 
 def snapshot(tile):
     return [list(tile.net[c]) for c in range(m.CLUSTERS)]
+
+
+END_LATENCY = 4
+
+
+def end_deadline(prog, result):
+    """Latest step at which a cycle that the testbench ends on cyc_idle may end, or None.
+
+    The tile has work left until the hold-off of its last ungated step has run out, that step's
+    results have left the exchange, and each cluster's scan has read every level after the step
+    in EV when its last change bit was set (or every level, from the start of the cycle). A read
+    takes one clock, and a level fetch takes at most one more per level, so with levels of two
+    steps or more the scan needs at most two clocks a level. Clock 0 issues step 0. From the
+    clock in which no work is left, the scan's work flag, the cluster's status register and the
+    port register delay cyc_idle by three clocks, and the end request seen with step k makes
+    k + 1 the last step.
+    """
+    if result.full:
+        return None
+    ready = [4]
+    for s, opened in enumerate(result.open):
+        if any(opened):
+            ready += [s + 6 + prog.holdoff, s + 10]
+    for c in range(m.CLUSTERS):
+        changes = [s for s, changed in enumerate(result.changed) if changed >> c & 1]
+        restart, passed = (changes[-1] + 6, changes[-1] + 1) if changes else (1, -1)
+        remaining = [(first, last) for first, last in prog.level_spans(c) if first > passed]
+        if any(first == last for first, last in remaining):
+            return None
+        ready.append(restart + 2 * len(remaining) + 1)
+    last = max(ready) + END_LATENCY
+    return last if last < prog.steps else None
 
 
 def check_idle_end(load, prog, reference_tile, reference):
@@ -1152,6 +1311,19 @@ def check_intent(prog, load, tile, results):
                       for c in later for x in range(1, m.CLUSTERS)))
     elif name.startswith("exchange_"):
         ok = tile.evals == 64 * tile.clocks
+    elif name == "tracker_%d" % (TRACKER_VARIANTS + 1):
+        chain = list(range(5, prog.steps + 1))
+        ok = all(ran(results, c, x) == (chain if c == 2 else [])
+                 for c in later for x in range(m.CLUSTERS))
+    elif name == "tracker_%d" % (TRACKER_VARIANTS + 2):
+        spans = dict(zip(SCAN_LEVELS, SCAN_LEVELS[1:]))
+        found = list(range(SCAN_CHANGE + 3, spans[SCAN_CHANGE + 3]))
+        after = list(range(SCAN_CHANGE, spans[SCAN_CHANGE]))
+        first = list(range(SCAN_CHANGE))
+        own = [found, after]
+        ok = (all(ran(results, 2, x) == first for x in range(m.CLUSTERS))
+              and all(ran(results, 3 + 2 * c + k, x) == first + (own[k] if x == c else [])
+                      for c in range(m.CLUSTERS) for k in range(2) for x in range(m.CLUSTERS)))
     elif name == "tracker_%d" % TRACKER_VARIANTS:
         ok = all(ran(results, 3 + 2 * i, x) == ([0, 1, 2, 3, 28, 29, 30, 31] if x == c else [])
                  for i, (c, _) in enumerate(prog.scan_events) for x in range(m.CLUSTERS))
@@ -1207,7 +1379,7 @@ def emit(prog, load, expect, results, evals, clocks):
     os.makedirs(folder, exist_ok=True)
     header = "// generated by model/gen_cases.py, program %s, seed %d" % (prog.name, prog.seed)
     flags = prog.flags
-    meta = [prog.steps, HOLDOFF, prog.cycles, len(load), len(expect), evals, clocks, flags,
+    meta = [prog.steps, prog.holdoff, prog.cycles, len(load), len(expect), evals, clocks, flags,
             prog.cycles]
     write_hex(os.path.join(folder, "meta.hex"), header, meta)
     write_hex(os.path.join(folder, "load.hex"), header, pairs(load))
@@ -1230,6 +1402,11 @@ def emit(prog, load, expect, results, evals, clocks):
     write_hex(os.path.join(folder, "end.hex"), header, end)
     write_hex(os.path.join(folder, "active.hex"),
               header + "\n// per cycle: last step that ran or changed a half-word", active)
+    if flags & FLAG_END_BY:
+        late = [end_deadline(prog, result) for result in results]
+        write_hex(os.path.join(folder, "late.hex"),
+                  header + "\n// per cycle: latest last step when the cycle is ended on cyc_idle",
+                  [m.MASK32 if step is None else step for step in late])
     write_hex(os.path.join(folder, "open.hex"),
               header + "\n// per cycle and step: clusters that did not gate the step in bits 3:0,"
               "\n// and in bits 15:8 the step whose change opened its level (FF: known at"
