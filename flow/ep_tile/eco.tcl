@@ -310,8 +310,8 @@ if {[buffer_partition_inputs 60 150]} {
 # again. Over a cluster, where half of M7's tracks are closed, the global router had sent one
 # span down the west channel and others down early at their ends (run r11), so the closures
 # within 1.5 um of such a span are taken off first. A span along the middle channel, which is
-# not closed, has neighbours on both sides for its whole length (390 ps in run r11), and
-# cells can be placed there, so it gets a repeater halfway instead.
+# not closed, has neighbours on both sides for its whole length (390 ps in run r11), so it
+# gets a repeater instead.
 set reroute_nets {}
 proc ring_spans_to_repair {} {
   set block [ord::get_db_block]
@@ -373,6 +373,13 @@ proc repair_ring_span {net below} {
   set channel_left [[[$block findInst u_cluster0] getBBox] xMax]
   set channel_right [[[$block findInst u_cluster1] getBBox] xMin]
   if {$x > $channel_left - $dbu && $x < $channel_right + $dbu} {
+    # Between the clusters the channel has rows only at its ends, where the legalizer takes
+    # the repeater (y = 18.9 um for two lower spans in run r13). A span that got one in an
+    # earlier round is left as it is.
+    if {[$block findInst [$net getName]_repeater] ne "NULL"} {
+      puts "ring span [$net getName]: has a repeater from an earlier round, left as it is"
+      return
+    }
     set repeater [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_R] [$net getName]_repeater]
     set output [odb::dbNet_create $block [$net getName]_split]
     $net setDoNotTouch 0
@@ -389,7 +396,7 @@ proc repair_ring_span {net below} {
     set x [expr {min(max($x, $channel_left + 2 * $dbu), $channel_right - 3 * $dbu)}]
     $repeater setLocation [expr {round($x)}] [expr {round(($low + $high) / 2.0)}]
     $repeater setPlacementStatus PLACED
-    puts "ring span [$net getName]: repeater halfway in the middle channel"
+    puts "ring span [$net getName]: repeater in the middle channel"
     return
   }
   set removed 0
