@@ -8,13 +8,13 @@ moves result bits between the clusters and to the neighbouring tiles. The top (`
 the AHB-Lite slave that loads every memory, the emulated-cycle controller, the exchange port
 registers and the trace ring's two flop stages. The tile holds 59 SRAMs.
 
-![routed tile](runs/r12-tile-final.png)
+![routed tile](runs/r13-tile-final.png)
 
-The final tile of run r12: clusters 0 and 1 north of the exchange band, clusters 2 and 3 south
+The final tile of run r13: clusters 0 and 1 north of the exchange band, clusters 2 and 3 south
 of it (mirrored), the hub west of the band, the port registers east of it, ring stage 1 and
 stage 2 in the north and south strips, and the ring's 512 bits crossing the partitions on M7
 (pink). Revision B's tile, with the ring exit moved to the east third of the south edge, is in
-runs/revb2-tile-final.png. The final tile of run r11 is in runs/r11-tile-final.png, the routed cluster of run r6 is in runs/r6-cluster-route.png, the signed-off exchange of
+runs/revb2-tile-final.png. The final tiles of runs r12 and r11 are in runs/r12-tile-final.png and runs/r11-tile-final.png, the routed cluster of run r6 is in runs/r6-cluster-route.png, the signed-off exchange of
 run r9 in runs/r9-exchange-route.png, and the tile of run r9, routed but before its ECO, in
 runs/r9-tile-route.png.
 
@@ -24,32 +24,32 @@ Revision A has been routed to GDS at every level and judged by whole `signoff ru
 partitions are signed off with the committed flow. The cluster of run r13 (the partitions' ECO script of
 commit ec9f700, run again once the tile's ECO had a script of its own) ends its whole run with `--record` in
 SIGNOFF PASS, and the same flow rebuilt the exchange of run r9 byte for byte, whose whole run
-with `--record` again ends in SIGNOFF PASS (runs/r13-partitions.rst). The tile is being built again on the new
-cluster views (run r13 of the tile), and revision B after it. The tile is not signed off. Its run r10 (commit 18d43a6) had a
-whole run, which passes DRC, LVS, mutants, equivalence, timing and clocks and ends in SIGNOFF
-FAIL on the record check alone. Run r12 (ECO of commit 42b32d8, trim of 3b3111b) takes r11's routed tile through three ECO rounds and the
-new clock trim stage and was judged by the timing, electrical, clocks, IR, power and levels
-groups (no sign-off) and by the own checks, on the r6 cluster and r9 exchange. Tile figures below
-are r12's unless they name another run. SRAM timing rests on typical-only views, so every slack
+with `--record` again ends in SIGNOFF PASS (runs/r13-partitions.rst). The tile was built again on the new
+cluster views in run r13 (stages to routing at commit fdab3e4, ECO, trim, final and GDS at
+a139e9c) and judged by the timing, electrical, slack, corners, clocks, IR, power, levels and
+parasitics groups and by the own checks (runs/r13-tile.rst). The tile is not signed off: it
+has no whole run yet, and one slew pin is open. Its run r10 (commit 18d43a6) had a whole run,
+which passes DRC, LVS, mutants, equivalence, timing and clocks and ends in SIGNOFF FAIL on the
+record check alone. Tile figures below are r13's unless they name another run. SRAM timing rests on typical-only views, so every slack
 is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | lanes per cluster | 12 to 24 | 16, the count the throughput needs | p1 |
 | throughput | 64 LUT4 evaluations a clock (51 G/s) | 64.0 a clock | bench, commit 8570e7e |
-| eval clock, setup | 1.25 ns at SS, 5% OCV, 38 ps uncertainty | cluster +38.5 ps and exchange +20.3 ps (sign-off); tile +69.6 ps (timing groups; +20.9 ps in r10's whole run); flat timing passes all four sessions, +36.4 ps at SS (-39.0 ps in r10) | r13, r9, r10, r12 |
-| hold | checked at FF | cluster +10.1 ps, exchange +7.2 ps; tile +21.4 ps (+17.4 ps in r10); flat +2.4 ps (on the r6 cluster) | r13, r9, r10, r12 |
-| slew | 320 ps | both partitions pass sign-off; tile 7 pins (pending): the end of ring bit 51 (540.7 ps), whose spans the ECO moved from column to column, and five ECO buffers on scan hops over cluster 2 (up to 522.3 ps); 78 in r10, 73 of them ring spans between two others on M7 | r6, r9, r12 |
-| clock pin slew, port skew | 60 ps at TT, 62.5 ps | both partitions pass sign-off; tile port skew passes, one hub register's clock pin at 65.6 ps at TT (pending; r10 and r11 passed) | r6, r10, r12 |
+| eval clock, setup | 1.25 ns at SS, 5% OCV, 38 ps uncertainty | cluster +38.5 ps and exchange +20.3 ps (sign-off); tile +78.4 ps (timing groups; +20.9 ps in r10's whole run); flat timing passes all four sessions, +38.7 ps at SS (-39.0 ps in r10) | r13, r9, r10 |
+| hold | checked at FF | cluster +10.1 ps, exchange +7.2 ps; tile +21.2 ps (+17.4 ps in r10); flat +2.5 ps | r13, r9, r10 |
+| slew | 320 ps | both partitions pass sign-off; tile 1 pin (pending): an ECO buffer at the far end of a scan hop net that crosses the exchange (397.9 ps); 7 in r12, 78 in r10 | r13, r9 |
+| clock pin slew, port skew | 60 ps at TT, 62.5 ps | both partitions pass sign-off; tile passes, clock pin slew at most 31.8 ps, port skew 15.9 ps (65.6 ps at one pin in r12) | r13 |
 | utilization | cluster 46%, exchange 44% (within 2 points) | cluster 46% after routing (flow) | r6 |
 | SLVT share | at most 28% at every level | cluster 13.42%, exchange 0.41%, tile 6.44% | r3, r4 |
 | outline, channels, south strip | 1.2 x width, at most 12 um, at least 20 um | 414.2 x 496.3 um, widest plain channel 12.024 um (one site of 0.054 um allowed), south strip 20.25 um | r4 |
-| scan | full scan but the reset synchronizers | scan shift passes: chains of 3,120, 3,125, 3,120, 3,125 and 97 stages with all 1,024 ring flops | r10, r12 |
-| ring | exactly two flop stages, spans on M7 | 512 of 512 bits; six spans fail the M7 rule (pending): bit 51's three, and three with 35.8 to 36.8 um below M7 at their ends (four in r11, one in r10, 46 in r9) | r12 |
-| mutants | 26 of 30 and 14 of 20 | pass in the tile's whole run and in both partitions' | r10, r6, r9 |
+| scan | full scan but the reset synchronizers | scan shift passes: chains of 3,120, 3,125, 3,120, 3,125 and 97 stages with all 1,024 ring flops | r10, r12, r13 |
+| ring | exactly two flop stages, spans on M7 | 512 of 512 bits pass exactly two stages, and every span is within 20.8 um below M7 (six failed in r12, four in r11) | r13 |
+| mutants | 26 of 30 and 14 of 20 | pass in the tile's whole run and in both partitions'; the tile bench now catches 29 of 30 and 19 of 20, the two survivors shown equivalent (runs/m2-survivors.rst) | r10, r13, r9, m2 |
 | coverage | 90% of lines and branches | 98.7% and 98.0%, in CI | commit 8570e7e |
-| skew, insertion | at most 100 ps, 595 ps | flat eval_clk passes: skew 87.3 ps and insertion 502.9 to 590.2 ps at SS, skew 80.0 ps at FF; r11: 95.4 ps and 598.3 ps | r12 |
-| static IR drop | 3% per rail | partitions pass their 1%; tile 0.630% (VDD) and 0.700% (VSS) with the partitions' current spread, 1.496% and 1.606% summed with the cluster's; sign-off's point loads give 3.29% and 3.51% (tool row, signoff 1.6d) | r12 |
+| skew, insertion | at most 100 ps, 595 ps | flat eval_clk passes: skew 88.8 ps and insertion 502.9 to 591.7 ps at SS, skew 81.9 ps at FF; r11: 95.4 ps and 598.3 ps | r13 |
+| static IR drop | 3% per rail | partitions pass their 1%; tile 0.630% (VDD) and 0.700% (VSS) with the partitions' current spread, 1.496% and 1.606% summed with the cluster's; sign-off's point loads give 3.29% and 3.51% (tool row, signoff 1.6d) | r13 |
 | DRC, LVS | clean | cluster and exchange pass; tile passes drc (the deck ran on 420 of 2,100 windows) and lvs | r6, r9, r10 |
 
 Revision B is built as an ECO on revision A's final exchange and tile. Run revb2 (scripts at
@@ -70,41 +70,36 @@ is signed off; the tile is not.
 
 Closed: RTL freeze at commit 7bdd414, bench, mutants and coverage in CI, every level of both
 revisions routed to GDS, both partitions and revision B's exchange signed off with the committed
-flow, and own checks of scan shift, reset X,
-utilization, SLVT, channels, ring stages (with the M7 rule), summed IR (with the tile's
-spread-load figure), flat timing and clock and revision B's change count and ring exit, each
-seen to fail on its fault cases. On run r12 the tile's setup and hold, flat timing, flat clock
-(insertion and skew), the tile's own and the summed IR drop and scan shift pass, and both
-partitions' runs of that time (r6, r9) passed its levels check; the rebuilt cluster's run no longer
-matches r12's GDS (pending). The tile's whole run on r10 passes DRC and LVS.
-Revision B's step keys follow the content of their inputs, as revision A's stages do.
+flow, and own checks of scan shift, reset X, utilization, SLVT, channels, ring stages (with the
+M7 rule), summed IR (with the tile's spread-load figure), flat timing and clock, the bench's
+fault cases and revision B's change count and ring exit, each seen to fail on its fault cases.
+On run r13 the tile's setup and hold, clock pin slew, port skew, levels check, flat timing and
+clock, ring check, scan shift and the tile's own and summed IR drop pass. The tile's whole run on r10 passes DRC and
+LVS. Revision B's step keys follow the content of their inputs, as revision A's stages do.
 
 Open (signoff/pending lists each miss with its figure and cause):
-- rebuild: the cluster was built again with the committed ECO script and signed off (r13), and
-  the exchange came out identical to r9. The tile's r13 on the new cluster views is routed with
-  no violation and passes the ring check on its routed database (every span within 20.8 um
-  below M7); its ECO, trim and sign-off are next, then revision B. The tile figures above are
-  r12's, made on the r6 cluster;
-- tile, run r12: 7 slew misses (ring bit 51, five ECO buffers on scan hops over cluster 2), six
-  ring spans failing the M7 rule, one clock pin at 65.6 ps. The global route now reroutes with
-  the columns of spans kept off M7 opened, and the tree keeps a far register's buffer within
-  60 um of it (runs/r12-tile-trim.rst); neither has run through detailed routing, and the scan
-  hop buffers are not fixed;
+- tile, run r13: one slew pin, ``eco_slew_209/A`` at 397.9 ps, a buffer that the ECO put at the
+  far end of a scan hop net crossing the exchange, so the wire over the exchange stays whole
+  (runs/r13-tile.rst); the routed balance rounds each group to the nearest delay buffer, which
+  raised the tile's mean arrival by 25 ps over the three ECO rounds;
 - the tile's IR figure from sign-off is a tool row: the solver puts each partition's whole current
-  on one node at its centre (seen again on r9, r10, r11 and r12, the last two with signoff 1.6d),
-  so the own spread-load check stands in;
-- no whole tile run has been made with `--record` (the r10 run failed only its record check);
-- revision B's tile has no whole run; its levels check failed in revb2, before the exchange's
-  passing run;
-- hand-off: `make handoff` writes both revisions' views; only trial views of the r6 cluster and
-  the r9 exchange have been written, the tile's have not, and doc/integration.rst carries r10's
-  figures;
+  on one node at its centre (seen again on r9 to r13, the last three with signoff 1.6d), so the
+  own spread-load check stands in;
+- no whole tile run has been made with `--record` (the r10 run failed only its record check), so
+  DRC, LVS, equivalence and mutants have not been judged on r13;
+- revision B has not been built on r13; its last tile (revb3, on r11) has no whole run and keeps
+  r11's slew misses and ring spans. Revision B's exchange was built again with content keys and
+  came out identical to its signed-off database;
+- hand-off: `make handoff` writes both revisions' views; the views of the r13 cluster, the r9
+  exchange and revision B's exchange have been written, the tile's have not, and
+  doc/integration.rst carries r10's figures;
 - release 1.0 is not made: no single `make signoff` from a clean checkout has passed.
 
 The landing check `make ci` passed in 21.0 minutes on a clean checkout of commit 85adb1f with no
 other runs on the machine, and in 27.3 minutes at commit 5296411 beside the tile's route and the
-exchange's whole sign-off. The tile's bench, coverage and mutants part (1,261 s at 85adb1f,
-1,637 s at 5296411) sets its length.
+exchange's whole sign-off, and in 34.1 minutes at commit 0998dd6 held to 7 of the 15 cores
+beside the tile's ECO. The tile's bench, coverage and mutants part (1,261 s at 85adb1f, 1,637 s
+at 5296411, 2,048 s at 0998dd6) sets its length.
 
 ## Using it
 
