@@ -157,7 +157,8 @@ records. Each names the case that fails, the fix, and the run or check that cove
        column without converging and failed six spans. The cause is one routing column over
        cluster 0 that the global router would not use; the global route stage now routes again
        with the failing spans' columns open, which on r11's tree database leaves every span on
-       M7, but has not been routed in detail (open, runs/r12-tile-trim.rst)
+       M7. Run r13, on the rebuilt cluster, needed no open column, and its final tile passes the
+       ring check with every span at most 20.8 um below M7 (runs/r13-tile.rst)
    * - L3
      - The tile's grid is too weak for about 0.4 W: 8.2% drop at sign-off.
      - Strap widths and pitches derived from each partition's current and the top's 2% share
@@ -177,7 +178,8 @@ records. Each names the case that fails, the fix, and the run or check that cove
        leaf, 502.9 to 598.3 ps and 95.4 ps, skew within the limit and two sinks of cluster 0
        3.3 and 0.4 ps over 595 ps; 79.8 ps at FF. Run r12 adds a trim stage after the ECO that
        speeds up the delay buffers of any group over 590 ps: 502.9 to 590.2 ps and 87.3 ps at
-       SS, 80.0 ps at FF, passing (runs/r12-tile-trim.rst)
+       SS, 80.0 ps at FF, passing (runs/r12-tile-trim.rst); r13 502.9 to 591.7 ps and 88.8 ps
+       at SS, 81.9 ps at FF, passing (runs/r13-tile.rst)
    * - L5
      - Flat timing read setup 5.8 ps and hold 3.4 ps worse inside a cluster than the cluster alone,
        and the tile's input hold missed by 4.6 ps.
@@ -189,7 +191,7 @@ records. Each names the case that fails, the fix, and the run or check that cove
        timing groups (runs r9 to r11). Flat timing passes in all four sessions on r9; on r10 the
        reset into cluster 1 missed setup by 39.0 ps flat (195 ps of slew at its pin) where the
        tile read +20.9 ps; on r11, with a buffer beside that pin, all four sessions pass (setup
-       +29.1 ps at SS, hold +3.5 ps at FF)
+       +29.1 ps at SS, hold +3.5 ps at FF), and again on r13 (+38.7 ps, +2.5 ps)
    * - L6
      - The cluster's 44 and the exchange's 30 slew misses sit behind hold buffers that no later
        slew repair saw.
@@ -209,7 +211,7 @@ records. Each names the case that fails, the fix, and the run or check that cove
        buffer sits halfway along the wire and takes the net ahead of the leaf, so the register
        no longer sets the flat insertion (L4). In r12 a hub register 162 um from its leaf kept
        81 um of wire after its buffer and read 65.6 ps at TT; the buffer now stays within 60 um
-       of its register, not yet run (open)
+       of its register, and r13's clock pins read at most 31.8 ps at TT (runs/r13-tile.rst)
    * - L8
      - Revision B freezes the tree, so revision A's layout must leave revision B its port timing.
      - The revision A tile is timed against revision B's budgets before its tree is final.
