@@ -188,3 +188,10 @@ not measured. Covering every bit would take about seven more programs like ``tra
 400 us of simulated time. The deadline applies only to ``tracker_11``. The quiet programs and
 ``holdoff`` hold their ends for a modelled far tile, which the deadline does not include, and in
 ``always`` the hold-off of the level at step 20 reaches past step 31 in every cycle.
+
+Each ``tracker_11`` cycle ends exactly one clock before its deadline, so an RTL change that adds
+one clock to ``cyc_idle`` would fail it. While the program was built, ``cyc_idle`` was seen to go
+high for one clock before a change to a gated step's received bits reaches the port. The
+interface's six-clock latency rule allows this, and the sending tile's hold-off covers it in a
+chip, but programs without the far-tile model do not cover that case. ``tracker_11`` runs level
+0 in every cycle so that its hold-off covers that clock.

@@ -81,7 +81,9 @@ Open (signoff/pending lists each miss with its figure and cause):
 - tile, run r13: one slew pin, ``eco_slew_209/A`` at 397.9 ps, a buffer that the ECO put at the
   far end of a scan hop net crossing the exchange, so the wire over the exchange stays whole
   (runs/r13-tile.rst); the routed balance rounds each group to the nearest delay buffer, which
-  raised the tile's mean arrival by 25 ps over the three ECO rounds;
+  raised the tile's mean arrival by 25 ps over the three ECO rounds, and the partitions' own ECO
+  script still places a load slew buffer from the driver cell's origin and can buffer a net twice
+  in one round (both partitions pass sign-off with it, so it was left as it is);
 - the tile's IR figure from sign-off is a tool row: the solver puts each partition's whole current
   on one node at its centre (seen again on r9 to r13, the last three with signoff 1.6d), so the
   own spread-load check stands in;
