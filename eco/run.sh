@@ -59,7 +59,7 @@ case $step in
   eco)
     inputs=("eco/${level#ep_}.tcl" eco/common.tcl eco/run.sh "${load[@]}" "${constraints[@]}" "${views[@]}"
             "$REVB_START/6_final.odb" "$REVB_START/6_final.spef")
-    [ "$level" = ep_tile ] && inputs+=(eco/spef_drop.py)
+    [ "$level" = ep_tile ] && inputs+=(eco/spef_drop.py flow/ep_tile/grid.tcl)
     outputs=("$BUILD_DIR/5_3_eco.odb")
     ;;
   final)

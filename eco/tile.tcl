@@ -4,12 +4,126 @@ source $::env(FLOW_DIR)/../eco/common.tcl
 set start $::env(REVB_START)
 
 read_db $start/6_final.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# The M4 and M6 reserve east of stage 2 is what the exit nets now run in. It goes before the
+# incremental global route starts, which reads its capacities once. With the reserve still
+# counted, the exit nets overflowed and the router spent over 30 minutes ripping up wires
+# around them inside the hold repair.
+set reserve {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] in {M4 M6} && [$box yMin] == 0} {
+    lappend reserve [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+if {![llength $reserve]} {
+  error "eco: no reserve obstructions in the south strip"
+}
+
+# Grid over the reserve
+# Built before timing is read: the grid is taken up and laid again, and a timing graph
+# already built kept pointers into it (ORD-2008 after pdngen). Revision A's grid stage ran with the reserve's obstructions in place, and pdngen left the
+# strip under them without M5 and M6 straps and their vias: the rails there reached the
+# grid only along M1 and M2, and the exit buffers moved into it read 179% of the drop
+# allowed (run revb4). With the obstructions gone, the grid is built again from the grid
+# stage's own definition, before the incremental global route reads the capacities. On the
+# routed tile pdngen leaves out every shape that a routed wire stands in the way of, which
+# outside the reserve took 2,132 of revision A's vias and 86 of its straps, among them whole
+# M7 straps over the ring's spans. Each shape of revision A's grid that the new grid lacks is
+# therefore put back as it was, so that the grid only gains the reserve's straps and vias.
+proc grid_shapes {} {
+  set shapes {}
+  foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          set name [expr {$via ne "NULL" ? "block [$via getName]" : "tech [[$box getTechVia] getName]"}]
+          lappend shapes [list $net [$box getWireShapeType] via {*}$name {*}[$box getViaXY]]
+        } else {
+          lappend shapes [list $net [$box getWireShapeType] [[$box getTechLayer] getName] [$box getDirection] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+proc in_reserve {shapes reserve} {
+  set counts {}
+  foreach shape $shapes {
+    lassign $shape net type layer
+    if {$layer eq "via"} {
+      lassign [lrange $shape 5 6] x0 y0
+      set x1 $x0
+      set y1 $y0
+    } else {
+      lassign [lrange $shape 4 7] x0 y0 x1 y1
+    }
+    foreach area $reserve {
+      lassign $area left bottom right top
+      if {$x0 <= $right && $x1 >= $left && $y0 <= $top && $y1 >= $bottom} {
+        dict incr counts "$net $layer"
+        break
+      }
+    }
+  }
+  return [lsort -stride 2 -index 0 $counts]
+}
+set tech [$db getTech]
+set reva_grid [grid_shapes]
+puts "eco: grid shapes over the reserve before: [in_reserve $reva_grid $reserve]"
+pdngen -ripup
+source $::env(FLOW_DIR)/ep_tile/grid.tcl
+pdngen
+set new_grid {}
+foreach shape [grid_shapes] {
+  dict set new_grid $shape 1
+}
+set restored {}
+foreach shape $reva_grid {
+  if {[dict exists $new_grid $shape]} {
+    continue
+  }
+  lassign $shape net type layer
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  if {$layer eq "via"} {
+    lassign [lrange $shape 3 end] kind name x y
+    set via [expr {$kind eq "block" ? [$block findVia $name] : [$tech findVia $name]}]
+    if {$via eq "NULL"} {
+      error "eco: revision A's grid via $name is gone"
+    }
+    odb::dbSBox_create $swire $via $x $y $type
+  } else {
+    lassign [lrange $shape 3 end] direction x0 y0 x1 y1
+    odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 $type $direction
+  }
+  lappend restored $shape
+}
+set grid [grid_shapes]
+set now {}
+foreach shape $grid {
+  dict set now $shape 1
+}
+foreach shape $reva_grid {
+  if {![dict exists $now $shape]} {
+    error "eco: revision A's grid shape $shape is missing"
+  }
+}
+puts "eco: grid of [llength $reva_grid] shapes built again as [dict size $new_grid], [llength $restored]\
+  of revision A's put back, [llength $grid] in all"
+puts "eco: grid shapes over the reserve after: [in_reserve $grid $reserve]"
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
 set ::clock_tree_built 1
 read_tile_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
-set db [ord::get_db]
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 hold_clock_network {eval_clk fabric_clk}
@@ -34,17 +148,6 @@ for {set bit 0} {$bit < $ring_bits} {incr bit} {
   puts $moves [format "ring_out\[%d\] %.3f %.3f" $bit $old_x $x]
 }
 close $moves
-
-# The M4 and M6 reserve east of stage 2 is what the exit nets now run in. It goes before the
-# incremental global route starts, which reads its capacities once. With the reserve still
-# counted, the exit nets overflowed and the router spent over 30 minutes ripping up wires
-# around them inside the hold repair.
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] in {M4 M6} && [$box yMin] == 0} {
-    odb::dbObstruction_destroy $obstruction
-  }
-}
 
 # Overflow left by the incremental route is handed to the detailed router. Without this the
 # global router rips up the routed nets around it, up to 30 times over.

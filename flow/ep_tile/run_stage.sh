@@ -67,7 +67,7 @@ else
       outputs=("$BUILD_DIR/2_floorplan.odb")
       ;;
     pdn)
-      inputs=("$BUILD_DIR/2_floorplan.odb" "${scripts[@]}" flow/ep_tile/pdn.tcl)
+      inputs=("$BUILD_DIR/2_floorplan.odb" "${scripts[@]}" flow/ep_tile/pdn.tcl flow/ep_tile/grid.tcl)
       outputs=("$BUILD_DIR/2_pdn.odb")
       ;;
     place)
