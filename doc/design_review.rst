@@ -227,8 +227,11 @@ records. Each names the case that fails, the fix, and the run or check that cove
        ``xout`` and +261.4 ps to ``ring_out`` at SS, and +65.6 ps of ``xin`` hold at FF, with
        the clock tree unchanged. Built on r14 (run revb4) it reads +116.9, +345.2 and +286.1 ps
        at SS and +49.2 ps of ``xin`` hold at FF. The same run found what revision A's layout
-       does not yet give revision B: the grid in the exit buffers' rows, which the reserve kept
-       out (IR drop 178.82%, listed in signoff/pending)
+       does not give revision B: the grid in the exit buffers' rows, which the reserve kept out
+       (IR drop 178.82%). Revision B's ECO now lays the grid over the reserve before it routes,
+       and in run revb5 the exit buffers read 0.6985 V, with +116.6, +345.6 and +294.8 ps at SS
+       and +49.7 ps of ``xin`` hold at FF, and the whole sign-off run open only on the IR tool
+       row that revision A's tile has too
    * - L9
      - The landing check took 33 minutes against the 20 aimed at.
      - The partitions' bench parts run beside the tile's, and the mutants get 12 jobs of the 15

@@ -15,8 +15,9 @@ A figure that was not read again on r14 keeps its r13 label. Run r14's whole sig
 in SIGNOFF OPEN, with 28 groups passing (DRC, LVS, equivalence and mutants among them) and the IR
 drop open on its tool row (see Power). The tile meets the 320 ps slew limit at every corner
 (worst 291.3 ps at SS) and passes the flat timing and flat clock checks, the ring check, the
-tile's own IR check and the scan shift check. Revision B was rebuilt on r14 in run revb4, and its
-figures name that run, with those of run revb3 (on r11) where they help the comparison. Figures
+tile's own IR check and the scan shift check. Revision B was rebuilt on r14 in run revb5, with
+the grid laid over the south strip's reserve, and its figures name that run, with those of run
+revb4 (the same ECO without that grid) where they help the comparison. Figures
 that rest on the SRAMs' typical-only views or on their stated powers are marked as estimates.
 
 Pins
@@ -63,7 +64,7 @@ the hand-off LEF of the run it integrates.
 
 Revision B moves the 512 ``ring_out`` pins by a third of the width, onto the east third of the
 south edge, on the same M5 grid and in the same order with bit 0 furthest west. In the hand-off
-LEF of run revb4 the pin centres run from x = 276.300 um (``ring_out[0]``) to 414.108 um
+LEF of run revb5 the pin centres run from x = 276.300 um (``ring_out[0]``) to 414.108 um
 (``ring_out[511]``), against an east third from 276.156 um. Every other pin keeps its revision A
 place, because revision B's sign-off freezes every pin but ``ring_out``.
 
@@ -209,7 +210,7 @@ the port registers at 554.0 ps. The rise arcs are thus less than half of the arr
 tile's own registers, and the longest fall arc (658.8 ps) lies beyond the latest flat sink
 (591.7 ps). The cause was not found, and the tile's views of run r4 showed the same shortfall.
 The chip must budget the tile's clock from the sign-off and flat figures above, never from the
-``eval_clk`` arcs of a tile view. Revision B's tile view (run revb4) has the same arcs within
+``eval_clk`` arcs of a tile view. Revision B's tile view (run revb5) has the same arcs within
 0.4 ps.
 
 Port budgets
@@ -298,44 +299,44 @@ the longer ring exit wire, kept setup +117.6 ps from ``xin``, +373.2 ps to ``xou
 +294.2 ps to ``ring_out`` at SS, and hold +58.5, +43.4 and +72.0 ps at FF (``make
 revb-headroom``, the flow's extraction).
 
-Revision B itself, rebuilt on r14 in run revb4, reads the following in its sign-off timing
-group. Run revb3 (on r11) is given for comparison, from the flow's final extraction.
+Revision B itself, rebuilt on r14 in run revb5, reads the following in its whole sign-off run.
+Run revb4, the same ECO without the grid over the reserve, is given for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - path
      - corner
+     - revb5
      - revb4
-     - revb3
    * - into the ``xin`` registers, setup
      - SS
-     - +116.9 ps (``xin0[9]``)
-     - +75.9 ps
+     - +116.6 ps (``xin0[9]``)
+     - +116.9 ps
    * - to ``xout``, setup
      - SS
-     - +345.2 ps (``xout0[8]``)
-     - +345.8 ps
+     - +345.6 ps (``xout0[8]``)
+     - +345.2 ps
    * - to ``ring_out``, setup
      - SS
-     - +286.1 ps (``ring_out[252]``)
-     - +317.1 ps
+     - +294.8 ps (``ring_out[252]``)
+     - +286.1 ps
    * - into the ``xin`` registers, hold
      - FF
-     - +49.2 ps (``xin3[14]``)
-     - +64.0 ps
+     - +49.7 ps (``xin3[14]``)
+     - +49.2 ps
    * - to ``xout``, hold
      - FF
-     - +49.4 ps (``xout2[5]``)
-     - not read
+     - +48.9 ps (``xout2[5]``)
+     - +49.4 ps
    * - to ``ring_out``, hold
      - FF
-     - +104.1 ps (``ring_out[501]``)
-     - not read
+     - +103.1 ps (``ring_out[1]``)
+     - +104.1 ps
    * - worst setup and hold of the tile
      - SS, FF
      - +75.5 ps (reset into ``u_cluster3``), +21.2 ps
-     - +55.3 ps, +20.8 ps (sign-off timing groups)
+     - +75.5 ps, +21.2 ps
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -477,6 +478,18 @@ straps and the powers above, so every one is an estimate.
      - 1.496%
      - 1.606%
      - r14
+   * - revision B's tile, sign-off (each partition loaded at one node)
+     - 3.29%
+     - 3.51%
+     - revb5, sign-off ir group
+   * - revision B's tile, spread loads (``make check-revb-ir``, limit 2%)
+     - 0.80% (5.58 mV)
+     - 0.77% (5.39 mV)
+     - revb5
+   * - revision B, cluster and tile summed (``make check-revb-ir``, limit 3%)
+     - 1.666%
+     - 1.676%
+     - revb5
 
 The sign-off's solver gives an instance one current node at its centre. For a hardened partition
 that means its whole current enters the tile's grid at one point, and the figure measures the path
@@ -489,7 +502,9 @@ their sign-off powers. It replaces each partition by load blocks that cover its 
 pieces of about 5.4 um, each carrying its share of the partition's current by length, and fails
 above 2%. ``make check-ir`` then adds the worst partition's own sign-off drop. With the spread loads
 the worst nodes of run r14 are the tile's own cells in the north ring strip near x = 155 um, a leaf
-clock buffer of the strip on VDD and a hold buffer beside it on VSS.
+clock buffer of the strip on VDD and a hold buffer beside it on VSS. In revision B (run revb5)
+they are clock buffers of the south ring strip at x = 172 and 209 um, and the exit port buffers,
+now under the grid laid over the reserve, read 0.6985 V in the sign-off's solution.
 
 Reset and test
 --------------
@@ -619,7 +634,7 @@ ring exit and tightens the exchange budgets, and it differs in the following.
    * - ``ring_out`` pins
      - middle third of the south edge, under their ``ring_in`` pins
      - east third of the south edge, from x = 276.300 um (bit 0) to 414.108 um (bit 511), same
-       order (run revb4, hand-off LEF)
+       order (run revb5, hand-off LEF)
    * - ``ring_out`` routes
      - straight down from stage 2
      - east along the south strip on M4 and M6, which revision A keeps free of other routes from
@@ -634,41 +649,38 @@ ring exit and tightens the exchange budgets, and it differs in the following.
        with no change (run revb2)
    * - clusters
      - the clusters of run r13
-     - revision A's, those of run r13 in run revb4
+     - revision A's, those of run r13 in run revb5
 
 The ring, cycle-control, host and scan budgets stay as in revision A, the ring's at 625 ps.
 
-Run revb4 built revision B's tile on revision A's r14 tile and revision B's exchange. The ECO
+Run revb5 built revision B's tile on revision A's r14 tile and revision B's exchange. The ECO
 moved the 512 exit pins and their port buffers east, sized the 512 stage 2 inverters from INVx1
 to INVx5, and added three cells (two slew buffers and one hold buffer), with 824 cells moved and
-the clock network of 322 cells held (ECO log). By their global route guides 183 exit nets run
-on M4 and 329 on M6, none on M2. The ring exit check passes with the 512 pins in revision A's
+the clock network of 322 cells held (ECO log). By their global route guides 216 exit nets run
+on M4 and 296 on M6, none on M2. The ring exit check passes with the 512 pins in revision A's
 order, and the ring check passes, every bit through exactly two flops and every span at most
 20.8 um below M7.
 
-The sign-off run of revb4, with every group but DRC, ends in SIGNOFF FAIL. It passes 26 groups,
-equivalence, LVS and mutants among them, with the timing given in Port budgets and no pin over
-the slew limit (worst 291.2 ps at ``wire2801/A``, a net of revision A). The electrical group
-fails only on a pending row for revision B's slew under which nothing failed any more (the row
-has since been removed). The levels group stayed open because the exchange's GDS had been
-streamed again from the same database, and the stream's time stamp made its bytes differ from
-the GDS that the exchange's own run judged. With that judged GDS back in place, the levels group
-passes alone (``--only levels``).
+Revision A's grid stage runs with the reserve's M4 and M6 obstructions in place, so its grid
+has no M5 or M6 straps over the reserve, where revision A places no cell. The exit buffers of
+revision B stand in the reserve's bottom rows. Revision B's ECO therefore lifts the obstructions
+and lays the grid again from the grid stage's definition before it routes, and puts back every
+shape of revision A's grid that pdngen leaves out beside routed wires. The reserve gains 25 M5
+and 4 M6 strap pieces and 2,702 vias on each net, and no shape of revision A's grid is lost. In
+run revb4, without that grid, the exit buffers read 178.82% of drop on VDD. In run revb5 they
+read 0.6985 V.
 
-The IR group fails on the exit buffers. They stand in the bottom rows of the M4 and M6 reserve,
-where the final DEF has the M7 straps but no VDD or VSS via below M7, so those rows draw their
-current along the M1 and M2 rails from the west end of the reserve at x = 278.45 um. The
-sign-off reads 178.82% on VDD (1,252 mV at ``output2562``, x = 412.9 um) and 117.14% on VSS
-(820 mV) against its 2%, with 511 of the 512 exit buffers over the limit. Revision A has the
-same rails but only fillers and tap cells on them (run r14), so its figures are not affected.
-The project's own IR check, with the partitions' current spread over their pins, reads 147.45%
-on VDD and 101.06% on VSS at the same buffers (run revb4). The grid must reach those rows before
-revision B can be signed off.
+The whole sign-off run of revb5 ends in SIGNOFF OPEN, with 29 groups passing, DRC, LVS,
+equivalence, mutants, frozen and levels among them, the timing given in Port budgets and no pin
+over the slew limit (worst 291.2 ps at ``wire2801/A``, a net of revision A). Only the IR group is
+open, on the same tool row as revision A's tile and with the same figures (3.29% on VDD and
+3.51% on VSS at the clusters' single solver nodes). The project's own IR check stands in for it
+(see Power).
 
 The earlier builds failed elsewhere. Run revb2, on r10, left 127 pins over the slew limit,
 52 of them on exit nets routed mostly on M2 (runs/revb2.rst). Run revb3, on r11, routed the exit
 nets clear of the limit but kept r11's seven slew pins and its four ring spans below M7
-(runs/revb3.rst). Revb4 inherits neither, because r14 has none.
+(runs/revb3.rst). Run revb4, on r14, lacked the grid over the reserve (runs/revb4.rst).
 
 Hand-off views
 --------------
@@ -678,7 +690,7 @@ revision B into build/handoff/revb, one folder for each level. Revision A has ``
 ``ep_exchange`` and ``ep_tile``. Revision B has ``ep_exchange`` and ``ep_tile``, since its
 clusters are revision A's. Every view is made from a level's final databases in build. Revision
 A's folders now hold the tile of run r14 on the clusters of run r13 and the exchange of run r9.
-Revision B's hold the tile of run revb4 and revision B's exchange, which has the netlist of
+Revision B's hold the tile of run revb5 and revision B's exchange, which has the netlist of
 revision A's r9 exchange and its own functional SDC.
 
 .. list-table::

@@ -312,9 +312,13 @@ move must use M4 and M6, which give 36.5 tracks per um of strip height together:
 14 um. The south strip is therefore at least 20 um tall, and M4 and M6 are blocked for other top
 routes east of the stage 2 flops. The block is for signal routes only. Revision B puts the 512
 exit port buffers in the strip's lowest rows, so the grid's M5 and M6 straps must reach them.
-In revision A's flow the block is made in the floorplan, before the grid, and pdngen left the
-strip's east part without those straps; revision B then read 179% of drop at the exit buffers
-(run revb4). The grid stage must build the straps there before the block is put back.
+In revision A's flow the block is made in the floorplan, before the grid, and pdngen leaves the
+strip's east part without those straps. Revision A places no cell there, but revision B read 179%
+of drop at its exit buffers (run revb4). Revision B's ECO therefore lifts the block and lays the
+grid again from the grid stage's definition before it routes (run revb5). On the routed tile
+pdngen leaves out any shape that a routed wire stands in the way of, so every shape of revision
+A's grid that the new grid lacks is put back, and the grid only gains the reserve's straps and
+vias.
 
 Clock and scan
 --------------

@@ -258,3 +258,70 @@ ep_tile,setup_slack_ns,0.075476
 ep_tile,synth_cells,4071
 ep_tile,timed_endpoints,8350
 ep_tile,wire_length_um,401789
+ep_tile_revb,bench_always_cycle1_last_step,31
+ep_tile_revb,bench_always_cycle2_last_step,31
+ep_tile_revb,bench_always_cycle3_last_step,31
+ep_tile_revb,bench_endreq_restart_gap_cycle2_clocks,8
+ep_tile_revb,bench_endreq_restart_gap_cycle4_clocks,8
+ep_tile_revb,bench_exchange_dependency_clocks,5
+ep_tile_revb,bench_first_step_latency_clocks,5
+ep_tile_revb,bench_halted_rise_clocks,11
+ep_tile_revb,bench_holdoff_cycle1_last_step,31
+ep_tile_revb,bench_holdoff_cycle2_last_step,17
+ep_tile_revb,bench_holdoff_cycle3_last_step,12
+ep_tile_revb,bench_holdoff_restart_gap_cycle3_clocks,8
+ep_tile_revb,bench_lut_evals_per_cycle,64
+ep_tile_revb,bench_quiet_1_cycle10_last_step,31
+ep_tile_revb,bench_quiet_1_cycle11_last_step,31
+ep_tile_revb,bench_quiet_1_cycle1_last_step,31
+ep_tile_revb,bench_quiet_1_cycle2_last_step,31
+ep_tile_revb,bench_quiet_1_cycle3_last_step,18
+ep_tile_revb,bench_quiet_1_cycle4_last_step,31
+ep_tile_revb,bench_quiet_1_cycle5_last_step,31
+ep_tile_revb,bench_quiet_1_cycle6_last_step,31
+ep_tile_revb,bench_quiet_1_cycle7_last_step,17
+ep_tile_revb,bench_quiet_1_cycle8_last_step,31
+ep_tile_revb,bench_quiet_1_cycle9_last_step,31
+ep_tile_revb,bench_quiet_1_restart_gap_cycle4_clocks,8
+ep_tile_revb,bench_quiet_1_restart_gap_cycle8_clocks,8
+ep_tile_revb,bench_quiet_cycle10_last_step,31
+ep_tile_revb,bench_quiet_cycle11_last_step,31
+ep_tile_revb,bench_quiet_cycle1_last_step,31
+ep_tile_revb,bench_quiet_cycle2_last_step,31
+ep_tile_revb,bench_quiet_cycle3_last_step,18
+ep_tile_revb,bench_quiet_cycle4_last_step,31
+ep_tile_revb,bench_quiet_cycle5_last_step,31
+ep_tile_revb,bench_quiet_cycle6_last_step,31
+ep_tile_revb,bench_quiet_cycle7_last_step,17
+ep_tile_revb,bench_quiet_cycle8_last_step,31
+ep_tile_revb,bench_quiet_cycle9_last_step,31
+ep_tile_revb,bench_quiet_cycle_last_step_max,18
+ep_tile_revb,bench_quiet_moved_cycle10_last_step,31
+ep_tile_revb,bench_quiet_moved_cycle11_last_step,31
+ep_tile_revb,bench_quiet_moved_cycle1_last_step,31
+ep_tile_revb,bench_quiet_moved_cycle2_last_step,31
+ep_tile_revb,bench_quiet_moved_cycle3_last_step,18
+ep_tile_revb,bench_quiet_moved_cycle4_last_step,31
+ep_tile_revb,bench_quiet_moved_cycle5_last_step,31
+ep_tile_revb,bench_quiet_moved_cycle6_last_step,31
+ep_tile_revb,bench_quiet_moved_cycle7_last_step,17
+ep_tile_revb,bench_quiet_moved_cycle8_last_step,31
+ep_tile_revb,bench_quiet_moved_cycle9_last_step,31
+ep_tile_revb,bench_quiet_moved_restart_gap_cycle4_clocks,8
+ep_tile_revb,bench_quiet_moved_restart_gap_cycle8_clocks,8
+ep_tile_revb,bench_quiet_restart_gap_cycle4_clocks,8
+ep_tile_revb,bench_quiet_restart_gap_cycle8_clocks,8
+ep_tile_revb,cell_area_um2,1503.07
+ep_tile_revb,core_area_um2,203606
+ep_tile_revb,die_area_um2,205568
+ep_tile_revb,excepted_endpoints,1042
+ep_tile_revb,exceptions,16
+ep_tile_revb,hold_slack_ns,0.021155
+ep_tile_revb,lut_evals_per_ns,51.2
+ep_tile_revb,max_delays_ns,11.25
+ep_tile_revb,period_ns,1.25
+ep_tile_revb,power_mw,390.733
+ep_tile_revb,setup_slack_ns,0.075536
+ep_tile_revb,synth_cells,4071
+ep_tile_revb,timed_endpoints,8350
+ep_tile_revb,wire_length_um,478801

@@ -14,7 +14,7 @@ The final tile of run r14: clusters 0 and 1 north of the exchange band, clusters
 of it (mirrored), the hub west of the band, the port registers east of it, ring stage 1 and
 stage 2 in the north and south strips, and the ring's 512 bits crossing the partitions on M7
 (pink). Revision B's tile, with the ring exit moved to the east third of the south edge, is in
-runs/revb4-tile-final.png. The final tiles of runs r13, r12 and r11 are in runs/r13-tile-final.png, runs/r12-tile-final.png and runs/r11-tile-final.png, the routed cluster of run r6 is in runs/r6-cluster-route.png, the signed-off exchange of
+runs/revb5-tile-final.png. The final tiles of runs r13, r12 and r11 are in runs/r13-tile-final.png, runs/r12-tile-final.png and runs/r11-tile-final.png, the routed cluster of run r6 is in runs/r6-cluster-route.png, the signed-off exchange of
 run r9 in runs/r9-exchange-route.png, and the tile of run r9, routed but before its ECO, in
 runs/r9-tile-route.png.
 
@@ -51,20 +51,23 @@ estimate.
 | static IR drop | 3% per rail | partitions pass their 1%; tile 0.630% (VDD) and 0.700% (VSS) with the partitions' current spread, 1.496% and 1.606% summed with the cluster's; sign-off's point loads give 3.286% and 3.505% (tool row, signoff 1.6d) | r14 |
 | DRC, LVS | clean | cluster, exchange and tile pass (the tile's deck ran on 420 of 2,100 windows; 142,726 markers in 21 rules that stock blocks break too are not judged) | r13, r9, r14 |
 
-Revision B is built as an ECO on revision A's final exchange and tile. Run revb4 (the ECO
-scripts of revb3, commit 7b92aaa, with the tile's steps on 8 threads at commit 80e0d1c) built it
-on the r14 tile and on revision B's exchange, whose database came out identical to the one signed
-off in run revb2 (runs/revb4.rst). The exchange of revision B is signed off; the tile is not.
+Revision B is built as an ECO on revision A's final exchange and tile. Run revb5 (the ECO of
+commit ab56c2c, with the tile's steps on 8 threads) built it on the r14 tile and on revision B's
+exchange of run revb2, whose whole run with `--record` ends in SIGNOFF PASS. The ECO lays the
+tile's grid over the south strip's reserve, which revision A's grid stage had left without M5 and
+M6 straps (runs/revb5.rst). The tile's whole run with `--record` ends in SIGNOFF OPEN: 29 groups
+pass, DRC, LVS, equivalence, mutants, frozen and levels among them, and only the IR drop stays
+open, on the same tool row as revision A's tile (run at commit ab56c2c).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| exchange ports | `xin`, `xout` at 690 ps outside | `xin` +116.9 ps and `xout` +345.2 ps at SS, `xin` hold +49.2 ps at FF (sign-off) | revb4 |
-| ring exit | 512 `ring_out` pins on the east third, same order | moved east by 138.048 to 138.096 um, to x = 276.288 to 414.120 um, in order; ring exit +286.1 ps at SS, hold +104.1 ps at FF (sign-off) | revb4 |
-| frozen | clock tree, clusters, macros unchanged; at most 3,000 changes | frozen check passes at both levels, clock tree unchanged; 1,339 changes at the tile (3 added, 824 moved, 512 resized), none at the exchange (change count check) | revb4 |
-| sign-off | SIGNOFF PASS at both levels | exchange: SIGNOFF PASS in its whole run with `--record` (setup +7.5 ps, hold +7.2 ps); tile: every group but drc run, all pass but IR drop (178.82% and 117.14% at the moved ring exit buffers, a miss) and two items that the run's pending rows and a restreamed exchange GDS set off (runs/revb4.rst); setup +75.5 ps, hold +21.2 ps, no slew pin over (worst 291.2 ps) | revb2, revb4 |
-| equivalence | revision B netlists equivalent to revision A's RTL | equiv and rtl pass at the tile (scan held off) | revb4 |
-| scan, ring | chains and two ring stages | scan shift passes at both levels; ring check passes (two stages on 512 of 512 bits, every span within 20.8 um of M7) | revb4 |
-| flat timing and clock, IR | as revision A | flat timing passes all four sessions (+35.9 ps setup at SS, +2.5 ps hold at FF); flat clock passes (502.9 to 591.7 ps, skew 88.8 ps at SS, 81.9 ps at FF); the tile's own IR check fails too, 147.45% and 101.06% at the exit buffers | revb4 |
+| exchange ports | `xin`, `xout` at 690 ps outside | `xin` +116.6 ps and `xout` +345.6 ps at SS, `xin` hold +49.7 ps and `xout` hold +48.9 ps at FF (sign-off) | revb5 |
+| ring exit | 512 `ring_out` pins on the east third, same order | moved east by 138.048 to 138.096 um, to x = 276.288 to 414.120 um, in order; ring exit +294.8 ps at SS, hold +103.1 ps at FF (sign-off) | revb5 |
+| frozen | clock tree, clusters, macros unchanged; at most 3,000 changes | frozen check passes at both levels, clock tree unchanged; 1,339 changes at the tile (3 added, 824 moved, 512 resized), none at the exchange (change count check) | revb5 |
+| sign-off | SIGNOFF PASS at both levels | exchange: SIGNOFF PASS (setup +7.5 ps, hold +7.2 ps); tile: SIGNOFF OPEN on the IR tool row alone, setup +75.5 ps, hold +21.2 ps, no slew pin over (worst 291.2 ps), power 390.73 mW at TT (estimate) | revb2, revb5 |
+| equivalence | revision B netlists equivalent to revision A's RTL | equiv and rtl pass at the tile (scan held off) | revb5 |
+| scan, ring | chains and two ring stages | scan shift passes at both levels; ring check passes (two stages on 512 of 512 bits, every span within 20.8 um of M7) | revb5 |
+| flat timing and clock, IR | as revision A | flat timing passes all four sessions (+35.9 ps setup at SS, +2.5 ps hold at FF); flat clock passes (502.9 to 591.7 ps, skew 88.8 ps at SS, 81.9 ps at FF); sign-off IR on its tool row (3.286% and 3.505%, the exit buffers at 0.6985 V); own IR 0.800% and 0.770% with spread loads, 1.666% and 1.676% summed with the cluster's | revb5 |
 
 ## Status
 
@@ -75,20 +78,17 @@ M7 rule), summed IR (with the tile's spread-load figure), flat timing and clock,
 fault cases and revision B's change count and ring exit, each seen to fail on its fault cases.
 The tile of run r14 passes every sign-off group but IR drop in its whole run (DRC, LVS,
 equivalence, mutants, timing, slew, clocks and levels among them), which ends in SIGNOFF OPEN on
-the IR tool row alone, and it passes every own check. Hand-off views of every level of both revisions are written by `make handoff`
-(the tile's from r14 and revb4) and doc/integration.rst gives their figures.
+the IR tool row alone, and it passes every own check. Revision B's tile of run revb5 does the
+same: its whole run passes 29 groups and ends in SIGNOFF OPEN on the same IR tool row, and it
+passes every own check of revision B. Hand-off views of every level of both revisions are
+written by `make handoff` (the tile's from r14 and revb5) and doc/integration.rst gives their
+figures.
 
 Open (signoff/pending lists each miss with its figure and cause):
-- the tile's IR figure from sign-off is a tool row: the solver puts each partition's whole current
-  on one node at its centre (seen again on r9 to r14, the last four with signoff 1.6d), so the
-  own spread-load check stands in (1.496% and 1.606% summed);
-- revision B's tile fails IR drop at the 512 ring exit port buffers, whose rows in the south
-  strip's east part have no M5 or M6 strap, since revision A's reserve for the exit nets was in
-  place before the grid was built (runs/revb4.rst); a trial grid over a copy of the final
-  database brought the buffers back to 0.698 V, but no fix has been routed yet;
-- revision B's tile has had no whole run with drc and `--record`; its levels group passes once
-  the exchange GDS that its own run judged is in place (a GDS streamed again from the same
-  database differs in its time stamp);
+- the tiles' IR figure from sign-off is a tool row at both revisions: the solver puts each
+  partition's whole current on one node at its centre (seen again on r9 to r14 and revb5, the
+  last five with signoff 1.6d), so the own spread-load check stands in (revision A 1.496% and
+  1.606% summed, revision B 1.666% and 1.676%);
 - the tile views' eval_clk arcs (245.6 to 250.1 ps on the rising edge at SS) do not give the
   tile's insertion (571.1 and 585.8 ps at two port registers in a session set up like the
   view's), and the cause was not found; the chip takes the
@@ -98,13 +98,20 @@ Open (signoff/pending lists each miss with its figure and cause):
   the partitions' own ECO script places a load slew buffer from the driver cell's origin (both
   partitions pass sign-off with it); synthesis writes the checkout's absolute path into each
   netlist's source attributes, so a stage after synthesis keeps its key only in the checkout that
-  synthesized it;
-- release 1.0 is not made: revision B's tile is not signed off, and no single `make signoff`
-  from a clean checkout has run (the figures come from the cached stages whose keys match the
-  committed files).
+  synthesized it; a GDS streamed again from the same database differs in its time stamp, so a
+  partition restreamed after its own run fails the top's levels check (revision B's exchange
+  keeps the GDS that its run judged);
+- release 1.0 is not made. Neither tile is signed off (the IR tool row), and no single
+  `make signoff` from a clean checkout has finished: the figures above come from the cached
+  stages whose keys match the committed files. Such a build, in an empty build folder from a
+  clean checkout of commit ab56c2c on 7 of the 15 cores, has built the cluster, whose final DEF
+  and netlist came out identical to run r13's, and has reached the exchange's routing. From the
+  stage times in runs/, the whole of it should take about 16 hours at that width.
 
-The landing check `make ci` passed on a clean checkout of commit b433c6d in about 26 minutes on
-an otherwise idle machine, the tile's bench, coverage and mutants part taking 1,548 s. Before
+The landing check `make ci` passed on a clean checkout of commit ab56c2c in about 37 minutes,
+held to 7 of the 15 cores beside revision B's ECO, the tile's bench, coverage and mutants part
+taking 1,867 s. It passed on a clean checkout of commit b433c6d in about 26 minutes on an
+otherwise idle machine, that part taking 1,548 s. Before
 that, on a clean checkout of commit 80e0d1c, held to 7 of the 15 cores beside two sign-off runs, every
 part of the landing check passed but the model part, whose revision B key test failed three cases
 because the tile's steps had just been given a thread count of their own; with the test brought
@@ -131,7 +138,7 @@ cache folder on a workstation, never committed). The test command is `make ci`, 
 | `make signoff` | every level of both revisions rebuilt and signed off (figures recorded in runs/signoff.csv), then the project's own checks |
 | `signoff run signoff/ep_tile.toml` | the sign-off of a level (also `ep_cluster`, `ep_exchange`) |
 | `make revb-headroom` | revision A's final tile timed under revision B's budgets, with an estimate of the longer exit wire |
-| `make revb`, `make signoff-revb`, `make check-revb`, `make check-revb-flat`, `make check-revb-ir` | revision B as an ECO on revision A's final databases (`REVB_START=FOLDER` reads a copy of them), its sign-off and its own checks (runs/revb4.rst); each step reruns only when its inputs' content or the thread count changed |
+| `make revb`, `make signoff-revb`, `make check-revb`, `make check-revb-flat`, `make check-revb-ir` | revision B as an ECO on revision A's final databases (`REVB_START=FOLDER` reads a copy of them), its sign-off and its own checks (runs/revb5.rst); each step reruns only when its inputs' content or the thread count changed |
 | `make test-revb-keys` | revision B's steps on stand-in tools in a scratch copy: unchanged content or new file dates skip a step, changed content runs it, a missing input fails it |
 
 The specification is in `doc/interface.rst` (ports, registers, behaviour) and `doc/plan.rst`
