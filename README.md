@@ -80,7 +80,8 @@ The tile of run r14 passes every sign-off group but IR drop in its whole run (DR
 equivalence, mutants, timing, slew, clocks and levels among them), which ends in SIGNOFF OPEN on
 the IR tool row alone, and it passes every own check. Revision B's tile of run revb5 does the
 same: its whole run passes 29 groups and ends in SIGNOFF OPEN on the same IR tool row, and it
-passes every own check of revision B. Hand-off views of every level of both revisions are
+passes every own check of revision B. `signoff run --release` passes at `ep_cluster`,
+`ep_exchange` and `ep_exchange_revb` (runs/v1-release-bars.rst). Hand-off views of every level of both revisions are
 written by `make handoff` (the tile's from r14 and revb5) and doc/integration.rst gives their
 figures.
 
@@ -105,7 +106,7 @@ Open (signoff/pending lists each miss with its figure and cause):
   `make signoff` from a clean checkout has finished: the figures above come from the cached
   stages whose keys match the committed files. Such a build, in an empty build folder from a
   clean checkout of commit ab56c2c on 7 of the 15 cores, has built the cluster, whose final DEF
-  and netlist came out identical to run r13's, and has reached the exchange's routing. From the
+  and netlist came out identical to run r13's, and has reached the exchange's ECO. From the
   stage times in runs/, the whole of it should take about 16 hours at that width.
 
 The landing check `make ci` passed on a clean checkout of commit ab56c2c in about 37 minutes,
