@@ -105,8 +105,9 @@ Open (signoff/pending lists each miss with its figure and cause):
 - release 1.0 is not made. Neither tile is signed off (the IR tool row), and no single
   `make signoff` from a clean checkout has finished: the figures above come from the cached
   stages whose keys match the committed files. Such a build, in an empty build folder from a
-  clean checkout of commit ab56c2c on 7 of the 15 cores, has built the cluster, whose final DEF
-  and netlist came out identical to run r13's, and has reached the exchange's ECO. From the
+  clean checkout of commit ab56c2c on 7 of the 15 cores, has built both partitions, whose final
+  DEFs and netlists came out identical to those of runs r13 and r9, and has reached the tile's
+  routing. From the
   stage times in runs/, the whole of it should take about 16 hours at that width.
 
 The landing check `make ci` passed on a clean checkout of commit ab56c2c in about 37 minutes,
