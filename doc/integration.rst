@@ -181,10 +181,10 @@ The tile's latency as measured:
      - 165.9 to 275.3 ps (estimate)
      - r9, hand-off views
    * - ``eval_clk`` clock tree arcs of the ``ep_tile`` view, min to max
-     - rise 245.6 to 250.1 ps, fall 279.1 to 658.8 ps (estimate)
-     - rise 192.5 to 195.7 ps, fall 204.7 to 208.0 ps (estimate)
-     - rise 163.1 to 165.4 ps, fall 166.6 to 169.2 ps (estimate)
-     - r14, hand-off views
+     - rise 488.7 to 586.0 ps, fall 540.2 to 658.8 ps (estimate)
+     - rise 386.7 to 476.9 ps, fall 410.3 to 516.2 ps (estimate)
+     - rise 329.0 to 416.9 ps, fall 340.9 to 444.4 ps (estimate)
+     - r14, hand-off views (v2)
    * - ``fabric_clk`` clock tree arcs of the ``ep_tile`` view, min to max over rise and fall
      - 101.7 to 132.0 ps
      - 80.2 to 97.6 ps
@@ -202,16 +202,19 @@ example 289.5 ps against 241.9 to 331.6 ps for the cluster at SS (run r13) and 2
 243.1 to 367.0 ps for the exchange (run r9). The tile's ``fabric_clk`` arcs agree in the same
 way (126.7 ps against 101.7 to 132.0 ps at SS, run r14).
 
-The tile's ``eval_clk`` arcs do not give its insertion delay. At SS the rise arcs of the r14 view
-read 245.6 to 250.1 ps. Timed in a session set up like the view's, on the same database, SPEF and
-SDC, the clock reaches ``u_cycle_ctrl.idle_q`` at 571.1 ps, ``u_ring_south.stage[252]`` at
-585.8 ps and the partitions' clock pins at 262.6 to 287.7 ps, and the sign-off puts the mean over
-the port registers at 554.0 ps. The rise arcs are thus less than half of the arrival at the
-tile's own registers, and the longest fall arc (658.8 ps) lies beyond the latest flat sink
-(591.7 ps). The cause was not found, and the tile's views of run r4 showed the same shortfall.
-The chip must budget the tile's clock from the sign-off and flat figures above, never from the
-``eval_clk`` arcs of a tile view. Revision B's tile view (run revb5) has the same arcs within
-0.4 ps.
+The tile's ``eval_clk`` arcs carry the partitions' own trees. ``write_timing_model`` takes
+the earliest and the latest sink by their whole latency, a hardened partition's clock tree arc
+included, but writes only the network part of that latency. At the tile both extremes are the
+exchange's clock pin, so the first views of run r14 read 245.6 to 250.1 ps on the rising edge at
+SS, the arrival at that pin alone, while ``report_clock_latency -include_internal_latency`` in
+the same session gave 488.7 to 586.0 ps (243.1 and 335.9 ps of them inside the exchange). The
+hand-off flow now writes each clock tree arc again with that latency (views v2). The arcs of
+every view whose extremes are plain registers or SRAMs come out unchanged, which is the case for
+``fabric_clk`` and for both partitions. The rewritten rise arcs come within 14.2 ps of the flat
+insertion at SS (502.9 to 591.7 ps) and within 6.9 ps of it at FF (335.9 to 417.8 ps), where the
+partitions' trees are timed in place rather than through their views. The longest fall arc
+(658.8 ps) is the falling edge at the hub register ``u_regs.ld_req_q[3]``. Revision B's tile
+views (run revb5) have the same ``eval_clk`` arcs to 0.1 ps.
 
 Port budgets
 ------------
@@ -719,8 +722,9 @@ corner a session, with propagated clocks, zero source latency and the final extr
 several corners in one session the fast view had taken the slow clock-to-output. The session
 reads the level's functional SDC without its ``set_driving_cell`` lines, because the model
 counts a clock port's driving cell into every arc, so the chip's own drivers set the transitions
-at the pins. The tile's views are timed with the partition views it was closed with. Note that
-the ``eval_clk`` clock tree arcs of the tile views do not give the tile's insertion delay
+at the pins. The tile's views are timed with the partition views it was closed with. Its clock
+tree arcs are then written again with the whole latency that ``report_clock_latency
+-include_internal_latency`` gives, since the model leaves the partitions' own trees out of them
 (section Clocks).
 
 The folders directly under build/handoff (ep_cluster, ep_exchange and ep_tile) are left from

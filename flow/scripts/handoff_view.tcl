@@ -55,6 +55,9 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
+source [file join [file dirname [info script]] clock_tree_arcs.tcl]
+rewrite_clock_tree_arcs $out/${level}_$corner.lib
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }

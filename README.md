@@ -83,17 +83,15 @@ same: its whole run passes 29 groups and ends in SIGNOFF OPEN on the same IR too
 passes every own check of revision B. `signoff run --release` passes at `ep_cluster`,
 `ep_exchange` and `ep_exchange_revb` (runs/v1-release-bars.rst). Hand-off views of every level of both revisions are
 written by `make handoff` (the tile's from r14 and revb5) and doc/integration.rst gives their
-figures.
+figures. The tile views' `eval_clk` clock tree arcs now include the partitions' own trees, which
+`write_timing_model` leaves out (488.7 to 586.0 ps on the rising edge at SS, where the first
+views read 245.6 to 250.1 ps; runs/v2-tile-views.rst).
 
 Open (signoff/pending lists each miss with its figure and cause):
 - the tiles' IR figure from sign-off is a tool row at both revisions: the solver puts each
   partition's whole current on one node at its centre (seen again on r9 to r14 and revb5, the
   last five with signoff 1.6d), so the own spread-load check stands in (revision A 1.496% and
   1.606% summed, revision B 1.666% and 1.676%);
-- the tile views' eval_clk arcs (245.6 to 250.1 ps on the rising edge at SS) do not give the
-  tile's insertion (571.1 and 585.8 ps at two port registers in a session set up like the
-  view's), and the cause was not found; the chip takes the
-  clock budget from doc/integration.rst;
 - weaknesses found and left as they are: the routed clock balance rounds each group to the
   nearest delay buffer, which raised the tile's mean arrival by 25 ps over r13's three ECO rounds;
   the partitions' own ECO script places a load slew buffer from the driver cell's origin (both
