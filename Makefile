@@ -85,7 +85,12 @@ $(addprefix fault-,$(FAULTS)): fault-%: place-ep_cluster
 # Each level's run goes to build/signoff/LEVEL, where the tile's run finds the partitions', and
 # writes its main figures to runs/signoff.csv, which the record check compares.
 # Every part runs, and the target fails at the end if any part failed.
+# The three partition runs go side by side, then both tiles, which need them. Runs that share a
+# phase start three minutes apart, so that no two rewrite runs/signoff.csv at the same moment.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_PARTITION_JOBS := 5
+SIGNOFF_TILE_JOBS := 7
+SIGNOFF_STAGGER := 180
 SIGNOFF_LEVELS := ep_cluster ep_exchange ep_tile
 OWN_CHECKS := check-floorplan-ep_cluster check-floorplan-ep_exchange check-floorplan-ep_tile \
   check-floorplan-faults check-phys check-phys-faults check-scan-ep_cluster check-scan-ep_exchange \
@@ -93,11 +98,21 @@ OWN_CHECKS := check-floorplan-ep_cluster check-floorplan-ep_exchange check-floor
   check-flat-clock check-flat-faults
 
 .PHONY: signoff own-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
+# usage: $(call side_by_side,TARGETS,JOBS)
+define side_by_side
+delay=0; \
+for target in $(1); do \
+  ( sleep $$delay; $(MAKE) --no-print-directory SIGNOFF_JOBS=$(2) REVB_SIGNOFF_JOBS=$(2) $$target ) & \
+  delay=$$((delay + $(SIGNOFF_STAGGER))); \
+done; \
+for job in $$(jobs -p); do wait $$job || status=1; done
+endef
+
 signoff: handoff
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; \
+	$(call side_by_side,signoff-ep_cluster signoff-ep_exchange signoff-ep_exchange_revb,$(SIGNOFF_PARTITION_JOBS)); \
+	$(call side_by_side,signoff-ep_tile signoff-ep_tile_revb,$(SIGNOFF_TILE_JOBS)); \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-revb || status=1; \
 	$(MAKE) --no-print-directory -k check-revb check-revb-flat check-revb-ir || status=1; \
 	[ $$status = 0 ] && echo "make signoff: every level and own check passed" || echo "make signoff: FAILED"; \
 	exit $$status
