@@ -31,3 +31,17 @@ GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name="$level" -rd in_def="$build
   -rd in_files="$gds_files" -rd seal_file="" -rd out_file="$build/6_final.gds" \
   -rd tech_file="$build/klayout.lyt" -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py"
+
+# The stream carries the time it was written, so the same database gave a new GDS each time and
+# a partition streamed again no longer matched its own sign-off run. Written again without time
+# stamps, the same DEF always gives the same bytes.
+"$python" - "$build/6_final.gds" <<'PYTHON'
+import sys
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(sys.argv[1])
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(sys.argv[1], options)
+PYTHON

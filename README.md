@@ -83,7 +83,9 @@ same: its whole run passes 29 groups and ends in SIGNOFF OPEN on the same IR too
 passes every own check of revision B. `signoff run --release` passes at `ep_cluster`,
 `ep_exchange` and `ep_exchange_revb` (runs/v1-release-bars.rst). Hand-off views of every level of both revisions are
 written by `make handoff` (the tile's from r14 and revb5) and doc/integration.rst gives their
-figures. The tile views' `eval_clk` clock tree arcs now include the partitions' own trees, which
+figures. Every GDS is written without time stamps, so the same DEF gives the same bytes and a
+partition streamed again still matches its own sign-off run (each GDS had carried the time it
+was written, and a restreamed partition failed the top's levels check). The tile views' `eval_clk` clock tree arcs now include the partitions' own trees, which
 `write_timing_model` leaves out (488.7 to 586.0 ps on the rising edge at SS, where the first
 views read 245.6 to 250.1 ps; runs/v2-tile-views.rst).
 
@@ -97,9 +99,7 @@ Open (signoff/pending lists each miss with its figure and cause):
   the partitions' own ECO script places a load slew buffer from the driver cell's origin (both
   partitions pass sign-off with it); synthesis writes the checkout's absolute path into each
   netlist's source attributes, so a stage after synthesis keeps its key only in the checkout that
-  synthesized it; a GDS streamed again from the same database differs in its time stamp, so a
-  partition restreamed after its own run fails the top's levels check (revision B's exchange
-  keeps the GDS that its run judged);
+  synthesized it;
 - release 1.0 is not made. Neither tile is signed off (the IR tool row), and no single
   `make signoff` from a clean checkout has finished: the figures above come from the cached
   stages whose keys match the committed files. Such a build, in an empty build folder from a
