@@ -52,13 +52,6 @@ gds-ep_tile: final-ep_tile $(addprefix gds-,$(PARTITIONS))
 image-ep_tile: place-ep_tile
 	$(TILE_STAGE) image
 
-# The tile's own views for the chip, one corner a session like the partitions'
-.PHONY: abstract-ep_tile
-abstract-ep_tile: final-ep_tile
-	ABSTRACT_SOURCE=6_final $(TILE_STAGE) abstract ep_tile slow
-	ABSTRACT_SOURCE=6_final $(TILE_STAGE) abstract ep_tile fast
-	ABSTRACT_SOURCE=6_final $(TILE_STAGE) abstract ep_tile typical
-
 # Hand-off views of both revisions and every level: GDS, LEF, Liberty at each corner, netlist,
 # SPEF at each corner and the SDC of each mode. Revision B's clusters are revision A's.
 HANDOFF_DIR := build/handoff
