@@ -102,13 +102,18 @@ Open (signoff/pending lists each miss with its figure and cause):
   synthesized it;
 - release 1.0 is not made. Neither tile is signed off (the IR tool row), and no single
   `make signoff` from a clean checkout has finished: the figures above come from the cached
-  stages whose keys match the committed files. Such a build, in an empty build folder from a
-  clean checkout of commit ab56c2c on 7 of the 15 cores, has built both partitions, whose final
-  DEFs and netlists came out identical to those of runs r13 and r9, and has reached the tile's
-  routing. From the
-  stage times in runs/, the whole of it should take about 16 hours at that width.
+  stages whose keys match the committed files. Such a build, started in an empty build folder
+  from a clean checkout of commit ab56c2c and brought forward to commit 1af79e6 between stages,
+  has built both partitions and revision B's exchange identical to runs r13, r9 and revb2 (final
+  DEF and netlist), and the tile through its ECO and trim with r14's figures to the digit in every
+  log line compared (runs/rel1-clean-build.rst). The tile's slew stage, revision B's tile, the
+  hand-off and every sign-off run are still to run there. `make signoff` now runs the three
+  partitions' sign-offs side by side and then both tiles', which should bring that last part to
+  about five hours on 15 cores.
 
-The landing check `make ci` passed on a clean checkout of commit ab56c2c in about 37 minutes,
+The landing check `make ci` passed on a clean checkout of commit 33df6d8 in about 34 minutes,
+held to 8 of the 15 cores beside the clean build's tile route and ECO, the tile's bench,
+coverage and mutants part taking 2,032 s. It passed on a clean checkout of commit ab56c2c in about 37 minutes,
 held to 7 of the 15 cores beside revision B's ECO, the tile's bench, coverage and mutants part
 taking 1,867 s. It passed on a clean checkout of commit b433c6d in about 26 minutes on an
 otherwise idle machine, that part taking 1,548 s. Before
