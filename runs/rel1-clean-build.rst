@@ -34,13 +34,14 @@ name the checkout's path.
      - revb2
      - final DEF and netlist identical
    * - ``ep_tile``
-     - synthesis to global route, route 4,356 s, ECO 11,834 s, trim 3,977 s
+     - synthesis to GDS, route 4,356 s, ECO 11,834 s, trim 3,977 s, slew 3,790 s
      - r14
-     - every slack, repair and router count of the route, ECO and trim logs as in r14
+     - final DEF and netlist identical
 
 The tile's three ECO rounds ran in one stage here, where r14's had been run in parts (its second
 round was started again after a stop), and they gave r14's figures to the digit, ending at
 setup 86.3 ps and hold 53.9 ps at SS and hold 26.0 ps at FF after the third round's slew repair.
 
-Not yet run from this checkout: the tile's slew stage and everything after it (final database and
-GDS of the tile, revision B's tile, the hand-off views, every sign-off run and the own checks).
+Not yet run from this checkout: revision B's tile, the hand-off views, every sign-off run and the
+own checks. The GDS of the partitions and of revision B's exchange were streamed before the GDS
+writer dropped its time stamps, so they will be streamed again.

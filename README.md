@@ -105,9 +105,8 @@ Open (signoff/pending lists each miss with its figure and cause):
   stages whose keys match the committed files. Such a build, started in an empty build folder
   from a clean checkout of commit ab56c2c and brought forward to commit 1af79e6 between stages,
   has built both partitions and revision B's exchange identical to runs r13, r9 and revb2 (final
-  DEF and netlist), and the tile through its ECO and trim with r14's figures to the digit in every
-  log line compared (runs/rel1-clean-build.rst). The tile's slew stage, revision B's tile, the
-  hand-off and every sign-off run are still to run there. `make signoff` now runs the three
+  DEF and netlist), and revision A's tile identical to r14's (runs/rel1-clean-build.rst).
+  Revision B's tile, the hand-off and every sign-off run are still to run there. `make signoff` now runs the three
   partitions' sign-offs side by side and then both tiles', which should bring that last part to
   about five hours on 15 cores.
 
