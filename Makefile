@@ -85,35 +85,38 @@ $(addprefix fault-,$(FAULTS)): fault-%: place-ep_cluster
 # Each level's run goes to build/signoff/LEVEL, where the tile's run finds the partitions', and
 # writes its main figures to runs/signoff.csv, which the record check compares.
 # Every part runs, and the target fails at the end if any part failed.
-# The three partition runs go side by side, then both tiles, which need them. Runs that share a
-# phase start three minutes apart, so that no two rewrite runs/signoff.csv at the same moment.
+# The three partition runs go side by side with the own checks that read no sign-off run, then
+# both tiles, which need the partitions' runs, then the own checks that read the runs beside
+# revision B's. Runs that share a phase start three minutes apart, so that no two rewrite
+# runs/signoff.csv at the same moment.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_PARTITION_JOBS := 5
 SIGNOFF_TILE_JOBS := 7
 SIGNOFF_STAGGER := 180
 SIGNOFF_LEVELS := ep_cluster ep_exchange ep_tile
-OWN_CHECKS := check-floorplan-ep_cluster check-floorplan-ep_exchange check-floorplan-ep_tile \
-  check-floorplan-faults check-phys check-phys-faults check-scan-ep_cluster check-scan-ep_exchange \
-  check-scan-ep_tile check-scan-faults check-reset-x check-reset-faults check-bench-faults check-flat-timing \
-  check-flat-clock check-flat-faults
+OWN_CHECKS_BUILD := check-floorplan-ep_cluster check-floorplan-ep_exchange check-floorplan-ep_tile \
+  check-floorplan-faults check-scan-ep_cluster check-scan-ep_exchange check-scan-ep_tile \
+  check-scan-faults check-reset-x check-reset-faults check-bench-faults
+OWN_CHECKS_RUNS := check-phys check-phys-faults check-flat-timing check-flat-clock check-flat-faults
+OWN_CHECKS := $(OWN_CHECKS_BUILD) $(OWN_CHECKS_RUNS)
 
-.PHONY: signoff own-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
+.PHONY: signoff own-checks own-checks-build own-checks-runs revb-checks \
+  $(addprefix signoff-,$(SIGNOFF_LEVELS))
 # usage: $(call side_by_side,TARGETS,JOBS)
 define side_by_side
-delay=0; \
+delay=0; pids=; \
 for target in $(1); do \
-  ( sleep $$delay; $(MAKE) --no-print-directory SIGNOFF_JOBS=$(2) REVB_SIGNOFF_JOBS=$(2) $$target ) & \
-  delay=$$((delay + $(SIGNOFF_STAGGER))); \
+  ( sleep $$delay; $(MAKE) --no-print-directory -k SIGNOFF_JOBS=$(2) REVB_SIGNOFF_JOBS=$(2) $$target ) & \
+  pids="$$pids $$!"; delay=$$((delay + $(SIGNOFF_STAGGER))); \
 done; \
-for job in $$(jobs -p); do wait $$job || status=1; done
+for job in $$pids; do wait $$job || status=1; done
 endef
 
 signoff: handoff
 	@status=0; \
-	$(call side_by_side,signoff-ep_cluster signoff-ep_exchange signoff-ep_exchange_revb,$(SIGNOFF_PARTITION_JOBS)); \
+	$(call side_by_side,signoff-ep_cluster signoff-ep_exchange signoff-ep_exchange_revb own-checks-build,$(SIGNOFF_PARTITION_JOBS)); \
 	$(call side_by_side,signoff-ep_tile signoff-ep_tile_revb,$(SIGNOFF_TILE_JOBS)); \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory -k check-revb check-revb-flat check-revb-ir || status=1; \
+	$(call side_by_side,own-checks-runs revb-checks,$(SIGNOFF_TILE_JOBS)); \
 	[ $$status = 0 ] && echo "make signoff: every level and own check passed" || echo "make signoff: FAILED"; \
 	exit $$status
 
@@ -122,6 +125,9 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	  code=$$?; tail -n 40 build/signoff_$*.txt; exit $$code
 
 own-checks: $(OWN_CHECKS)
+own-checks-build: $(OWN_CHECKS_BUILD)
+own-checks-runs: $(OWN_CHECKS_RUNS)
+revb-checks: check-revb check-revb-flat check-revb-ir
 
 # Revision B's flat timing, flat clock and summed IR drop, on the revision B runs of the tile
 # and the exchange and revision A's cluster run
