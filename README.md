@@ -100,17 +100,24 @@ Open (signoff/pending lists each miss with its figure and cause):
   partitions pass sign-off with it); synthesis writes the checkout's absolute path into each
   netlist's source attributes, so a stage after synthesis keeps its key only in the checkout that
   synthesized it;
-- release 1.0 is not made. Neither tile is signed off (the IR tool row), and no single
-  `make signoff` from a clean checkout has finished: the figures above come from the cached
-  stages whose keys match the committed files. Such a build, started in an empty build folder
-  from a clean checkout of commit ab56c2c and brought forward to commit 1af79e6 between stages,
-  has built both partitions and revision B's exchange identical to runs r13, r9 and revb2 (final
-  DEF and netlist), and revision A's tile identical to r14's (runs/rel1-clean-build.rst).
-  Revision B's tile, the hand-off and every sign-off run are still to run there. `make signoff` now runs the three
-  partitions' sign-offs side by side and then both tiles', which should bring that last part to
-  about five hours on 15 cores.
+- release 1.0 is not made. Neither tile is signed off (the IR tool row), and the one
+  `make signoff` from a clean checkout has not finished. That build, started in an empty build
+  folder from a clean checkout of commit ab56c2c and brought forward to commit 723841b between
+  stages (the commits in between change no input of a stage before the GDS, and every GDS was
+  streamed again after the GDS writer's change), built every level of both
+  revisions identical to the runs that the tables above come from: runs r13, r9 and revb2 for
+  the partitions and revision B's exchange, r14 for revision A's tile and revb5 for revision B's
+  (final DEF and netlist). Its `make signoff` at commit 723841b found every stage up to date,
+  wrote the hand-off views, and gave SIGNOFF PASS at `ep_cluster`, `ep_exchange` and
+  `ep_exchange_revb` with runs/signoff.csv unchanged, and every own check that reads no sign-off
+  run passed (runs/rel1-clean-build.rst). The two tiles' whole runs and the own checks that read
+  them were still running when this was written. `make signoff` runs the three partition runs
+  side by side with those own checks, then both tiles, then the remaining own checks beside
+  revision B's: about four and a half hours on 15 cores.
 
-The landing check `make ci` passed on a clean checkout of commit 33df6d8 in about 34 minutes,
+The landing check `make ci` passed on a clean checkout of commit 723841b in about 37 minutes on 8 of
+the 15 cores beside revision B's tile ECO, the tile's bench, coverage and mutants part taking
+2,182 s. It passed on a clean checkout of commit 33df6d8 in about 34 minutes,
 held to 8 of the 15 cores beside the clean build's tile route and ECO, the tile's bench,
 coverage and mutants part taking 2,032 s. It passed on a clean checkout of commit ab56c2c in about 37 minutes,
 held to 7 of the 15 cores beside revision B's ECO, the tile's bench, coverage and mutants part
