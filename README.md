@@ -113,8 +113,8 @@ Open (signoff/pending lists each miss with its figure and cause):
   run passed (runs/rel1-clean-build.rst). The two tiles' whole runs and the own checks that read
   them were still running when this was written. `make signoff` runs the three partition runs
   side by side with those own checks, then both tiles, then the remaining own checks beside
-  revision B's: about five hours on 15 cores, the two tiles' runs taking about three of them
-  side by side.
+  revision B's: about five hours on 15 cores, since the two tiles' runs side by side had reached 310 and 287
+  of their 420 DRC windows after 2 hours 20 minutes, which puts them near three hours.
 
 The landing check `make ci` passed on a clean checkout of commit 723841b in about 37 minutes on 8 of
 the 15 cores beside revision B's tile ECO, the tile's bench, coverage and mutants part taking
