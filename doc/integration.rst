@@ -518,9 +518,9 @@ Normal start-up, with both clocks running:
 2. Assert ``eval_rst_n`` for at least 16 eval clocks and ``fabric_rst_n`` for at least 8 fabric
    clocks, overlapping. Both assert asynchronously and are released through the tile's own
    synchronizers, so the chip may release them in any clock.
-3. The host may start transfers from the third fabric clock after ``fabric_rst_n`` rises. A
-   transfer that needs the eval domain ends with ERROR until the eval reset has been released
-   and synchronized.
+3. The slave takes every transfer whose address phase is sampled at the fourth rising edge of
+   ``fabric_clk`` after ``fabric_rst_n`` rises, or later. A transfer that needs the eval domain
+   ends with ERROR until the eval reset has been released and synchronized.
 4. The host loads every memory and writes ``STEPS``, ``HOLDOFF`` and ``ENDGUARD``, then sets
    ``ENABLE``.
 5. The chip raises ``cyc_run`` in every tile in the same clock.
@@ -602,12 +602,15 @@ Two registers make the handshake safe across tiles:
    * - ``HOLDOFF``
      - A result from tile A lands in tile B and starts a level late in B's schedule, but A is
        already idle at the landing and B reports its work a few clocks later, so the chip could
-       end the cycle before that level runs (the design review, row S2). ``cyc_idle`` stays low
-       for ``HOLDOFF`` clocks after every write-back of a step that some cluster did not gate.
-     - The compiler counts the clocks from a write-back to the landing in the farthest tile that
-       reads the result, which depends on the chip's exchange wiring, and adds the 6 clocks from
-       a landing to ``cyc_idle`` falling in that tile. A direct neighbour lands with step
-       ``s + 8``, so it needs 8 + 6 = 14, the value the tile bench uses.
+       end the cycle before that level runs (the design review, row S2). After every step that
+       some cluster did not gate, ``cyc_idle`` stays low up to clock ``HOLDOFF`` + 7 of that
+       step.
+     - The compiler takes the landing in the farthest tile that reads the result, which depends
+       on the chip's exchange wiring, and adds the 6 clocks from a landing to ``cyc_idle``
+       falling in that tile. A direct neighbour lands with the write-back of step ``s + 8`` at
+       the end of clock 13 of step ``s`` and its ``cyc_idle`` is low from clock 20. The sending
+       tile's ``cyc_idle`` can be 1 from clock ``HOLDOFF`` + 8, so a direct neighbour needs
+       ``HOLDOFF`` = 12. The tile bench uses 14.
    * - ``ENDGUARD``
      - The round trip from ``cyc_idle`` to ``cyc_end_req`` can carry an idle raised in the last
        steps of one cycle into the first steps of the next, whose levels then never run (the

@@ -188,17 +188,20 @@ gate is closed.
        The eval domain keeps running. A transfer that had been handed to the eval domain is
        carried out there once, or not at all, and its response is lost. The first transfer after
        the reset waits, with ``ahb_hreadyout`` low, until the eval domain has finished any such
-       transfer. The slave takes transfers from the third fabric clock after ``fabric_rst_n``
-       rises, once the reset synchronizer has released.
+       transfer. The slave takes every transfer whose address phase is sampled at the fourth
+       rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises, or later.
    * - both together
      - 16 eval clocks and 8 fabric clocks overlapping
-     - Both of the above. No transfer is carried out.
+     - Both of the above. A transfer handed over before the eval domain is in reset may have
+       been carried out, and none is carried out after that.
 
-The 16 eval clocks cover the two synchronizer stages, one register stage at each partition edge
-and the clock gates, with margin.
+The 16 eval clocks cover, with margin, the top's two-flop reset synchronizer, which passes a
+change of the pin on two or three clocks later, and from there the reset reaches every register
+and clock gate of the partitions unregistered.
 
 In test mode (``test_mode`` = 1) the synchronizers are bypassed and each reset pin acts on its
 logic directly, so the logic behind it is reset at its next clock edge and released at once.
+The minimum lengths of the table apply in test mode too.
 
 AHB-Lite slave
 --------------
@@ -220,7 +223,8 @@ ERROR is the usual two-cycle response (``ahb_hresp`` = 1 with ``ahb_hreadyout`` 
 * it writes a read-only register,
 * it reaches a memory while the tile is not halted.
 
-Reads of a write-only field return 0. IDLE and BUSY transfers get a zero-wait OKAY response.
+A transfer that ends with ERROR has no effect, except that a write cut by an eval reset may have
+taken effect. IDLE and BUSY transfers get a zero-wait OKAY response.
 
 Address map
 -----------
@@ -273,12 +277,13 @@ Control registers
      - ``HOLDOFF``
      - RW
      - 0
-     - [7:0] clocks that ``cyc_idle`` stays low after an active step's write-back
+     - [7:0] hold-off count. ``cyc_idle`` can be 1 from clock ``HOLDOFF`` + 8 of the last step
+       that some cluster did not gate (see Early end).
    * - 0x10
      - ``CYCLES``
      - RO
      - 0
-     - [31:0] emulated cycles completed, wrapping
+     - [31:0] emulated cycles completed, early ends included, wrapping
    * - 0x14
      - ``EVALS``
      - RO
@@ -295,10 +300,12 @@ Control registers
      - 0
      - [7:0] first step number ``k`` at which ``cyc_end_req`` is taken (see Early end)
 
-Offsets above 0x1C in region 0 are unmapped. ``HALTED`` is 1 when ``ENABLE`` is 0, no cycle is in
-progress and the last issued step has finished its write-back and exchange flight. In the
-design this is 11 clocks after the clock that issues the last step, and a STATUS read
-taken earlier returns 0.
+Offsets above 0x1C in region 0 are unmapped. Register bits not listed read 0 and writes to them
+are ignored, and reads of a write-only field return 0. ``HALTED`` is 1 when ``ENABLE`` is 0, no
+cycle is in progress and the last issued step has finished its write-back and exchange flight.
+In the design this is 11 clocks after the clock that issues the last step, and a STATUS read
+taken earlier returns 0. ``CYCLES``, ``EVALS`` and ``CLOCKS`` are exact while ``HALTED`` is 1
+(the clock in which each counts a step is given in Emulated cycle).
 Throughput over a window is ``EVALS`` / ``CLOCKS``, 64 when every step of every cluster is active.
 
 Cluster memories (regions 1 to 4)
@@ -306,9 +313,11 @@ Cluster memories (regions 1 to 4)
 
 Wide words are written 32 bits at a time into a staging register in the partition. The write of
 a word's last 32-bit chunk writes the whole staged word into the memory, and the other chunks
-may be written in any order before it. Chunk ``q`` holds bits ``32q+31`` to ``32q`` of the word.
-A read returns one chunk straight from the memory. All memories are read and written only while
-the tile is halted.
+may be written in any order before it. Each partition has one staging register, so all chunks
+of one wide word must be written before any chunk of the next wide word of the same partition.
+Net-store and level-word writes and reads may come in between. Chunk ``q`` holds bits ``32q+31``
+to ``32q`` of the word. A read returns one chunk straight from the memory. All memories are read
+and written only while the tile is halted.
 
 .. list-table::
    :header-rows: 1
@@ -334,8 +343,8 @@ the tile is halted.
      - ``0x7800 + 4 l``, bits 31 to 28 read 0
      - the only chunk
 
-Every write to any memory of any partition sets the full-evaluation flag and clears every change
-tracker at the start of the next cycle.
+Every write to a memory address of any partition, a chunk that is only staged included, sets
+the full-evaluation flag and clears every change tracker at the start of the next cycle.
 
 Exchange memories (region 5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -434,12 +443,14 @@ result bit ``v mod 16`` of cluster ``v / 16``, and ``v`` of 64 or more picks inb
 Emulated cycle
 --------------
 
-Normal operation. The host loads every memory and writes ``STEPS`` and ``HOLDOFF`` while the
-tile is halted, then sets ``ENABLE``. While ``ENABLE`` is 1 and ``cyc_run`` is 1, the tile starts
-an emulated cycle and issues steps 0 to ``STEPS``, one a clock. Each cluster runs each step
-through its pipeline, and every step writes its destination half-word. After a cycle ends at
-step ``STEPS``, the next cycle follows with no gap while ``cyc_run`` is still 1. ``cyc_active``
-is described below.
+Normal operation. The host loads every memory and writes ``STEPS``, ``HOLDOFF`` and
+``ENDGUARD``, then sets ``ENABLE``. These three registers, like the memories, are written only
+while the tile is halted. While ``ENABLE`` is 1 and ``cyc_run`` is 1, the tile starts an emulated
+cycle and issues steps 0 to ``STEPS``, one a clock. Each cluster runs each step through its
+pipeline, and every step writes its destination half-word. After a cycle ends at step
+``STEPS``, the next cycle follows with no gap while ``cyc_run`` is still 1. For this, ``cyc_run``
+is sampled at the edge that begins the clock in which step ``STEPS`` is issued. ``cyc_active`` is
+described below.
 
 Timing, in eval clocks. Step ``s`` is issued in clock 0, and "end of clock n" is the rising
 edge that ends clock n.
@@ -458,8 +469,13 @@ edge that ends clock n.
    * - its results are written into the other clusters' net stores, with step ``s+4``'s
        write-back
      - end of clock 9
-   * - the outbound bits of exchange word ``s`` are on ``xout``
+   * - the outbound bits of exchange word ``s`` are on ``xout``, which is defined only in clock 9
+       of a step
      - clock 9
+   * - ``CLOCKS`` counts the step, and ``CYCLES`` counts the cycle if the step is its last
+     - clock 1
+   * - ``EVALS`` counts the step's evaluations
+     - clock 8
 
 So a result of step ``s`` in one tile is routed by exchange word ``s+4`` of a neighbouring tile in
 lockstep, and lands there with step ``s+8``'s write-back. Within a tile, exchange word ``s``
@@ -468,7 +484,7 @@ have no received bits of their own cycle, so the compiler clears ``rcv_en`` in t
 ``rcv_en`` = 0 keeps the stored received half and compares only its results.
 
 Start after a halt or an early end. If ``cyc_run`` is sampled high with ``ENABLE`` = 1 at edge
-E, and no step has been issued in the four clocks before, step 0 is issued in the fourth clock
+E, and no step has been issued in the three clocks before, step 0 is issued in the fourth clock
 after E, so ``cyc_step`` shows 0 from edge E+5. The lead-in lets the level sequencers read level 0.
 ``cyc_active`` is 1 in exactly the clocks in which a step is issued, so it stays 1 across
 back-to-back cycles and is 0 during a lead-in. After an early end whose last step was issued in
@@ -493,21 +509,27 @@ change bit. A change bit of half-word ``h`` counts for level ``l`` when ``h`` is
 destination of the cluster's latest write-back in this cycle or at or above ``first_dst`` of
 ``l``. Every set change bit restarts the scan. The scan reads one level still to come in each clock
 in which the level memories are not fetching the next level (one clock per level) and step 0
-is not in its first stage, so with levels of several steps a quiet cycle's work falls a few
-clocks after the scan has passed every remaining level. With levels of one step each the scan
-gets no clock, and such a cycle does not end early. The hold-off count is loaded with ``HOLDOFF`` at
-every write-back of a step that some cluster did not gate, and counts down to zero each clock.
-The compiler sets ``HOLDOFF`` to cover a result's landing in the farthest tile that reads it, plus
-the 6 clocks from a landing write-back to ``cyc_idle`` falling in that tile.
+is not in its first stage. With levels of several steps, ``cyc_idle`` rises at most 8 clocks
+after the scan has read the final level, unless another rule holds it low. With levels of one
+step each the scan gets no clock, and such a cycle does not end early. The hold-off count holds
+``HOLDOFF`` from clock 7 of every step that some cluster did not gate and counts down by one each
+clock. ``cyc_idle`` can be 1 from the clock after it reaches zero, which is clock ``HOLDOFF`` + 8
+of the last such step. The compiler sets ``HOLDOFF`` to cover a result's landing in the farthest
+tile that reads it, plus the 6 clocks from a landing write-back to ``cyc_idle`` falling in that
+tile.
+A level whose reason to run is written back less than 6 clocks before its first step is issued
+counts as work only from 6 clocks after that write-back, and ``cyc_idle`` can be 1 in the clocks
+before. With ``HOLDOFF`` set in this way, the hold-off of the step whose result it is covers
+those clocks.
 
 The chip combines the idle outputs of every tile and returns ``cyc_end_req`` to all tiles in the
 same clock. If ``cyc_end_req`` is sampled high at the edge at which ``cyc_step`` changes to ``k``,
 step ``k + 1`` is the last step of the cycle. A request outside a cycle, in a full-evaluation
-cycle, with ``k`` below ``ENDGUARD``, or that would end the cycle after step ``STEPS`` changes
-nothing. The chip's round trip from ``cyc_idle`` to ``cyc_end_req`` can carry an idle seen in the
-last steps of one cycle into the first steps of the next, so the host sets ``ENDGUARD`` to that
-round trip in clocks. A request then always belongs to the cycle in which it is taken. After an early end the
-next cycle starts as after a halt.
+cycle, with ``k`` below ``ENDGUARD``, or that would end the cycle at or after step ``STEPS``
+changes nothing. The chip's round trip from ``cyc_idle`` to ``cyc_end_req`` can carry an idle seen
+in the last steps of one cycle into the first steps of the next, so the host sets ``ENDGUARD`` to
+that round trip in clocks. A request then always belongs to the cycle in which it is taken. After
+an early end the next cycle starts as after a halt.
 
 Halting. Clearing ``ENABLE`` lets the cycle in progress finish, and no new cycle starts. A cycle
 start while a cycle runs does not exist: ``cyc_run`` is only sampled between cycles.
