@@ -96,7 +96,8 @@ SIGNOFF_STAGGER := 180
 SIGNOFF_LEVELS := ep_cluster ep_exchange ep_tile
 OWN_CHECKS_BUILD := check-floorplan-ep_cluster check-floorplan-ep_exchange check-floorplan-ep_tile \
   check-floorplan-faults check-scan-ep_cluster check-scan-ep_exchange check-scan-ep_tile \
-  check-scan-faults check-reset-x check-reset-faults check-bench-faults
+  check-scan-faults check-reset-x check-reset-faults check-bench-faults \
+  check-reset-sync check-reset-sync-faults check-slave-split check-slave-split-faults
 OWN_CHECKS_RUNS := check-phys check-phys-faults check-flat-timing check-flat-clock check-flat-faults
 OWN_CHECKS := $(OWN_CHECKS_BUILD) $(OWN_CHECKS_RUNS)
 
@@ -189,6 +190,7 @@ ci-model:
 	python3 $(CI_DIR)/cases/model/gen_cases.py > $(CI_DIR)/cases/gen_cases.txt
 	diff -r -x '*_faults' -x revb_keys tests/cases $(CI_DIR)/cases/tests/cases
 	$(MAKE) --no-print-directory check-reset-x check-reset-faults SIM_DIR=$(CI_DIR)/sim
+	$(MAKE) --no-print-directory check-reset-sync-faults check-slave-split-faults SIM_DIR=$(CI_DIR)/sim
 	$(MAKE) --no-print-directory test-revb-keys
 
 ci-tile-signoff:

@@ -555,24 +555,16 @@ def main():
         print(f"{sum(per_chain)} of {len(ring)} trace ring flops on the chains "
               f"({', '.join(str(count) for count in per_chain)})")
 
-    # Only the reset synchronizers may stay off the chains: no ASAP7 scan flop has an
-    # asynchronous clear or preset, which is how their stages are told apart.
-    exempt = {}
+    # every flop and latch on a chain
     plain = []
     for name, cell in netlist.cells.items():
         state = liberty.get(cell["type"], {}).get("state")
         if not state or state["kind"] not in ("ff", "latch") or cell["type"] in kinds:
             continue
-        if state.get("clear") or state.get("preset"):
-            exempt[cell["type"]] = exempt.get(cell["type"], 0) + 1
-        else:
-            plain.append(name)
-    if exempt:
-        counts = ", ".join(f"{count} {name}" for name, count in sorted(exempt.items()))
-        print(f"not scanned, asynchronous reset: {counts}")
+        plain.append(name)
     if plain:
         ring_plain = sum(1 for name in plain if RING.match(name))
-        fail("unscanned", f"{len(plain)} flops or latches without asynchronous reset are on no chain "
+        fail("unscanned", f"{len(plain)} flops or latches are on no chain "
                           f"({ring_plain} of them in the trace ring), e.g. {', '.join(sorted(plain)[:3])}")
     if failures:
         stop()

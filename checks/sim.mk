@@ -80,3 +80,75 @@ $(addprefix reset-fault-,$(RESET_FAULTS)): reset-fault-%:
 # folder must fail on it with the line that the patch names.
 check-bench-faults:
 	$(BENCH_FAULTS) --work $(SIM_DIR)/bench_faults --threads $(SIM_THREADS)
+
+# Reset synchronizer structure of the RTL in functional mode. RESET_SYNC_RTL=folder points the
+# check at other RTL, and each fault patches a copy of rtl/ and must fail with a line of the
+# rule that the fault's name begins with.
+RESET_SYNC := python3 checks/reset_sync.py
+RESET_SYNC_RTL ?= rtl
+RESET_SYNC_FAULTS := $(basename $(notdir $(wildcard tests/cases/reset_sync_faults/*.patch)))
+RESET_SYNC_FAULT_DIR := $(SIM_DIR)/reset_sync_faults
+
+.PHONY: check-reset-sync check-reset-sync-faults $(addprefix reset-sync-fault-,$(RESET_SYNC_FAULTS))
+
+check-reset-sync:
+	$(RESET_SYNC) --rtl $(RESET_SYNC_RTL) --work $(SIM_DIR)/reset_sync
+
+check-reset-sync-faults: check-reset-sync $(addprefix reset-sync-fault-,$(RESET_SYNC_FAULTS))
+	@echo "reset synchronizer check: all $(words $(RESET_SYNC_FAULTS)) faults caught"
+
+$(addprefix reset-sync-fault-,$(RESET_SYNC_FAULTS)): reset-sync-fault-%:
+	@rm -rf $(RESET_SYNC_FAULT_DIR)/$*
+	@mkdir -p $(RESET_SYNC_FAULT_DIR)/$*
+	cp -r rtl $(RESET_SYNC_FAULT_DIR)/$*/rtl
+	patch -s --fuzz=0 -d $(RESET_SYNC_FAULT_DIR)/$*/rtl -p1 < tests/cases/reset_sync_faults/$*.patch
+	@if $(RESET_SYNC) --rtl $(RESET_SYNC_FAULT_DIR)/$*/rtl --work $(RESET_SYNC_FAULT_DIR)/$*/work \
+	    > $(RESET_SYNC_FAULT_DIR)/$*/check.log 2>&1; then \
+	  echo "reset synchronizer fault $*: the check passed the patched RTL"; exit 1; fi
+	@grep -m 3 "^FAIL $(firstword $(subst _, ,$*)):" $(RESET_SYNC_FAULT_DIR)/$*/check.log \
+	  || { echo "reset synchronizer fault $*: no $(firstword $(subst _, ,$*)) failure, see $(RESET_SYNC_FAULT_DIR)/$*/check.log"; exit 1; }
+
+# Directed run of the AHB slave with the control registers. A register write is cut by an eval
+# reset that falls just before an edge, the slave's state and request are placed split at that
+# edge, and the read after the reset must complete with OKAY. The run without the placed split
+# is the bench's own control. SLAVE_SPLIT_RTL=folder points it at other RTL, and each fault
+# patches a copy of rtl/ and must fail with a line of the rule that its name begins with.
+SLAVE_SPLIT_RTL ?= rtl
+SLAVE_SPLIT_DIR ?= $(SIM_DIR)/slave_split
+SLAVE_SPLIT_SOURCES := ep_ahb_slave.v ep_regs.v ep_sync.v ep_clock_gate.v ep_reset_sync.v
+SLAVE_SPLIT_RUNS := split1_phase211 split1_phase587 split1_phase1043 split0_phase211
+SLAVE_SPLIT_FAULTS := $(basename $(notdir $(wildcard tests/cases/slave_split_faults/*.patch)))
+SLAVE_SPLIT_FAULT_DIR := $(SIM_DIR)/slave_split_faults
+
+.PHONY: check-slave-split check-slave-split-faults $(addprefix slave-split-fault-,$(SLAVE_SPLIT_FAULTS))
+
+check-slave-split:
+	@rm -rf $(SLAVE_SPLIT_DIR)
+	@mkdir -p $(SLAVE_SPLIT_DIR)
+	iverilog -g2012 -s slave_split_tb -o $(SLAVE_SPLIT_DIR)/tb.vvp checks/slave_split_tb.v \
+	  $(addprefix $(SLAVE_SPLIT_RTL)/,$(SLAVE_SPLIT_SOURCES)) > $(SLAVE_SPLIT_DIR)/compile.log 2>&1 \
+	  || { cat $(SLAVE_SPLIT_DIR)/compile.log; echo "FAIL tool: iverilog could not compile the bench"; exit 1; }
+	@status=0; \
+	for run in $(SLAVE_SPLIT_RUNS); do \
+	  split=$${run%%_*}; phase=$${run##*phase}; \
+	  vvp -n $(SLAVE_SPLIT_DIR)/tb.vvp +placed_split=$${split#split} +eval_phase=$$phase \
+	    > $(SLAVE_SPLIT_DIR)/$$run.log 2>&1; \
+	  grep -E "^(FAIL|  |slave_split)" $(SLAVE_SPLIT_DIR)/$$run.log; \
+	  grep -q "^slave_split: PASS" $(SLAVE_SPLIT_DIR)/$$run.log || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "check-slave-split: PASS, $(words $(SLAVE_SPLIT_RUNS)) runs"; \
+	else echo "check-slave-split: FAILED, see $(SLAVE_SPLIT_DIR)"; exit 1; fi
+
+check-slave-split-faults: check-slave-split $(addprefix slave-split-fault-,$(SLAVE_SPLIT_FAULTS))
+	@echo "slave split check: all $(words $(SLAVE_SPLIT_FAULTS)) faults caught"
+
+$(addprefix slave-split-fault-,$(SLAVE_SPLIT_FAULTS)): slave-split-fault-%:
+	@rm -rf $(SLAVE_SPLIT_FAULT_DIR)/$*
+	@mkdir -p $(SLAVE_SPLIT_FAULT_DIR)/$*
+	cp -r rtl $(SLAVE_SPLIT_FAULT_DIR)/$*/rtl
+	patch -s --fuzz=0 -d $(SLAVE_SPLIT_FAULT_DIR)/$*/rtl -p1 < tests/cases/slave_split_faults/$*.patch
+	@if $(MAKE) --no-print-directory check-slave-split SLAVE_SPLIT_RTL=$(SLAVE_SPLIT_FAULT_DIR)/$*/rtl \
+	    SLAVE_SPLIT_DIR=$(SLAVE_SPLIT_FAULT_DIR)/$*/work > $(SLAVE_SPLIT_FAULT_DIR)/$*/check.log 2>&1; then \
+	  echo "slave split fault $*: the check passed the patched RTL"; exit 1; fi
+	@grep -m 3 "^FAIL $(firstword $(subst _, ,$*)):" $(SLAVE_SPLIT_FAULT_DIR)/$*/check.log \
+	  || { echo "slave split fault $*: no $(firstword $(subst _, ,$*)) failure, see $(SLAVE_SPLIT_FAULT_DIR)/$*/check.log"; exit 1; }

@@ -78,9 +78,9 @@ set_output_delay {*}$fabric_outside -max 1250 [get_ports {scan_out[4]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[4]}]
 
 # Asynchronous resets
-# Both resets assert at once and are released through synchronizers (eval_rst_n also through
-# the one that reports it to the fabric side). We bound each pin's paths to one eval period and
-# cut the removal checks, which the synchronizers make moot.
+# Each pin reaches only the first stage of its two-flop synchronizers (eval_rst_n also the one
+# that reports it to the fabric side). We bound each pin's paths to one eval period and cut their
+# hold checks, since the pins change at any time.
 set_max_delay -ignore_clock_latency -from [get_ports {eval_rst_n fabric_rst_n}] 1250
 set_false_path -hold -from [get_ports {eval_rst_n fabric_rst_n}]
 

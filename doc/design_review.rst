@@ -57,9 +57,12 @@ covers the finding.
      - A half-word that changed in the last cycle keeps its change bit until it is rewritten, so a
        quiet cycle cannot end before the step that rewrites it.
      - moderate
-     - The scan counts a set bit of h for level l only when h is below the latest destination
-       written in this cycle or at or above the level's ``first_dst``.
-     - ``quiet``: quiet cycles after an active one end early
+     - Where the last full-evaluation cycle saw the destinations increase, the scan counts a set
+       bit of h for level l only when h is at or below the latest destination written in this
+       cycle or at or above the level's ``first_dst``. Otherwise it counts every set bit and
+       also restarts at a write-back that clears one.
+     - ``quiet``: quiet cycles after an active one end early; ``tracker_12``: with destinations
+       out of order, a level whose input an earlier step wrote still runs
    * - R6
      - The kit's 256x128 model ORs each write into an array that starts unknown, so a loaded
        schedule reads X in every zero bit and a reload ORs into the old one.

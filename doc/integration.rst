@@ -9,7 +9,10 @@ holds four clusters and the exchange as hardened partitions, with the hub west o
 and the port registers east of it (the tile plan, section Floorplan).
 
 Figures come from run r14 (tile flow at commit 80e0d1c, on the clusters of run r13 and the
-exchange of run r9), unless a row names another run. Run r14 is the tile of run r13 with three
+exchange of run r9), unless a row names another run. These runs were laid out from the RTL as it
+was before the reset synchronizers, the AHB slave's request and write hand-off and the clusters'
+work-left scan took their present form, so their figures describe that layout and not the
+present RTL. Run r14 is the tile of run r13 with three
 buffers added on scan hop nets for slew. Its pins, clock tree and partitions are those of r13.
 A figure that was not read again on r14 keeps its r13 label. Run r14's whole sign-off run ends
 in SIGNOFF OPEN, with 28 groups passing (DRC, LVS, equivalence and mutants among them) and the IR
@@ -516,8 +519,8 @@ Normal start-up, with both clocks running:
 
 1. Hold ``scan_en`` and ``test_mode`` at 0. They stay at 0 in every functional clock.
 2. Assert ``eval_rst_n`` for at least 16 eval clocks and ``fabric_rst_n`` for at least 8 fabric
-   clocks, overlapping. Both assert asynchronously and are released through the tile's own
-   synchronizers, so the chip may release them in any clock.
+   clocks, overlapping. Both are taken by the tile's own synchronizers, so the chip may assert
+   and release them in any clock.
 3. The slave takes every transfer whose address phase is sampled at the fourth rising edge of
    ``fabric_clk`` after ``fabric_rst_n`` rises, or later. A transfer that needs the eval domain
    ends with ERROR until the eval reset has been released and synchronized.
@@ -534,9 +537,10 @@ In test, ``test_mode`` is 1 for both shift and capture, and ``scan_en`` is 1 to 
 capture. Test mode bypasses the reset synchronizers, so each reset pin acts on its logic at the
 next clock edge, and the tester holds both reset pins steady while the chains shift (the scan
 shift check holds them at 1). The clocks may run apart during shift, because no chain mixes clock
-domains. Scan is full. All 12,587 scan flops are on the chains, and only the six stages of the
-three reset synchronizers (eval, fabric, and the eval reset as the fabric side sees it) are left
-out, because they need an asynchronous reset, which no ASAP7 scan flop has.
+domains. Scan is full, and every flop is a scan flop on a chain, the six stages of the three
+reset synchronizers (eval, fabric, and the eval reset as the fabric side sees it) included. The
+chain lengths below are those of run r14, which had 12,587 scan flops and left the six
+synchronizer stages off the chains.
 
 .. list-table:: Chains (run r14, scan shift check)
    :header-rows: 1

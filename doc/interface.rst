@@ -31,7 +31,7 @@ Ports
      - in
      - 1
      - async
-     - eval reset, active low, asserted asynchronously, released through a synchronizer
+     - eval reset, active low, asynchronous, taken by a synchronizer on each clock
    * - ``fabric_clk``
      - in
      - 1
@@ -41,7 +41,7 @@ Ports
      - in
      - 1
      - async
-     - AHB-Lite reset, active low, asserted asynchronously, released through a synchronizer
+     - AHB-Lite reset, active low, asynchronous, taken by a synchronizer
    * - ``ahb_hsel``
      - in
      - 1
@@ -164,10 +164,14 @@ fabric domain. In functional mode ``scan_en`` and ``test_mode`` are held at 0.
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a two-flop synchronizer of its own
-clock. The logic behind the synchronizer uses the released reset synchronously, and the clock
+Each reset pin may change at any time and is taken by a two-flop synchronizer on each clock
+that uses it, so both its assertion and its release reach the logic at a clock edge. The
+synchronized reset asserts at the second rising edge of its clock after the pin falls (the third
+when the first stage resolves late), the registers take it at the next edge, and it is released
+the same number of edges after the pin rises. The logic uses it synchronously, and the clock
 gates pass a clock while it is asserted, so every register reaches its reset state even when its
-gate is closed.
+gate is closed. A request and its data, or a memory write and its data, take the reset at the
+same edge.
 
 .. list-table::
    :header-rows: 1
@@ -179,9 +183,12 @@ gate is closed.
      - 16 eval clocks
      - Stops any emulated cycle, empties the step pipelines, clears every control register
        (``CTRL``, ``STEPS``, ``HOLDOFF``, ``ENDGUARD``), the counters, the change trackers, the
-       load staging registers and the exchange registers, and sets the full-evaluation flag. Memory contents are kept. The fabric side sees the reset at once and
-       answers every transfer that needs the eval domain with ERROR until the reset has been
-       released and synchronized.
+       load staging registers and the exchange registers, and sets the full-evaluation flag.
+       Memory contents are kept. The fabric side takes the pin through a synchronizer of its
+       own on ``fabric_clk``. From the third rising edge of ``fabric_clk`` after the pin falls
+       (the fourth when the first stage resolves late) it answers the transfer waiting for the
+       eval domain, and every transfer that needs the eval domain, with ERROR until the reset has
+       been released and synchronized. A transfer acknowledged before that ends with OKAY.
    * - ``fabric_rst_n``
      - 8 fabric clocks
      - Returns the AHB-Lite slave to idle with ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0.
@@ -195,9 +202,11 @@ gate is closed.
      - Both of the above. A transfer handed over before the eval domain is in reset may have
        been carried out, and none is carried out after that.
 
-The 16 eval clocks cover, with margin, the top's two-flop reset synchronizer, which passes a
-change of the pin on two or three clocks later, and from there the reset reaches every register
-and clock gate of the partitions unregistered.
+The 16 eval clocks cover, with margin, the top's two-flop synchronizer, which puts the eval
+logic in reset two or three clocks after the pin falls, the clock gates that the reset opens, and
+the fabric side's synchronizer, which sees the eval reset only if the pin stays low for more than
+one fabric clock. From the synchronizer the reset reaches every register and clock gate of the
+partitions unregistered.
 
 In test mode (``test_mode`` = 1) the synchronizers are bypassed and each reset pin acts on its
 logic directly, so the logic behind it is reset at its next clock edge and released at once.
@@ -210,15 +219,17 @@ The slave takes one transfer at a time. A transfer is accepted in its address ph
 ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` are 1. Every accepted transfer, except one that is
 refused at once, is handed to the eval domain by a four-phase request and acknowledge handshake,
 and the data phase is stretched with ``ahb_hreadyout`` = 0 until the acknowledge returns. A
-transfer takes about 12 fabric clocks. Write data is taken in the first clock of the data phase.
+read takes about 12 fabric clocks. Write data is taken in the first clock of the data phase, and
+a write is handed over three fabric clocks later than a read, once a fabric reset that reached
+the pin before the data was taken would have reached the slave.
 
 ERROR is the usual two-cycle response (``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 0, then with
 ``ahb_hreadyout`` = 1). A transfer ends with ERROR when:
 
 * ``ahb_hsize`` is not 3'b010 or ``ahb_haddr[1:0]`` is not 0 (refused in the fabric domain,
   with nothing handed over),
-* the eval domain is in reset at any time while the transfer waits (its write may or may not
-  have taken effect),
+* the fabric side sees an eval reset while the transfer waits (its write may or may not have
+  taken effect),
 * the address is not in the map below,
 * it writes a read-only register,
 * it reaches a memory while the tile is not halted.
@@ -504,10 +515,15 @@ the step being issued is step 4 or later, no cluster has work left and the hold-
 zero. The clusters' work of a new cycle is known from its step 4 on, so ``cyc_idle`` is 0 in the
 clocks that issue steps 0 to 3. A cluster has work left while a step that it
 did not gate is in its pipeline or in exchange flight, while it has not finished scanning the
-levels still to come, and while one of them has ``always`` set or a mask that meets a counted
-change bit. A change bit of half-word ``h`` counts for level ``l`` when ``h`` is at or below the
-destination of the cluster's latest write-back in this cycle or at or above ``first_dst`` of
-``l``. Every set change bit restarts the scan. The scan reads one level still to come in each clock
+levels still to come, and while one of them has ``always`` set or a mask that meets a set
+change bit. Each cluster checks in every full-evaluation cycle whether the destinations of its
+steps increase from step to step. If they do, a change bit of half-word ``h`` counts for level
+``l`` only when ``h`` is at or below the destination of the cluster's latest write-back in this
+cycle or at or above ``first_dst`` of ``l``, because any other set bit belongs to a step that will
+rewrite it before ``l`` starts, and a write-back that sets a change bit restarts the scan. If they
+do not, every set bit counts, so a bit left over from the last cycle counts until the step that
+rewrites it has written back, and a write-back that sets a change bit or finds its bit set
+restarts the scan. The scan reads one level still to come in each clock
 in which the level memories are not fetching the next level (one clock per level) and step 0
 is not in its first stage. With levels of several steps, ``cyc_idle`` rises at most 8 clocks
 after the scan has read the final level, unless another rule holds it low. With levels of one

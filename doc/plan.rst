@@ -30,10 +30,10 @@ Hierarchy
 
 The partitions are hardened once and placed as macros. They see only ``eval_clk``, the reset that
 the top has already synchronized, and the scan ports. Every other partition port is registered
-inside the partition, so every top-level path between partitions is flop to flop across a
-channel. ASAP7 scan flops have no asynchronous reset, so all reset logic below the synchronizers
-is synchronous. Each clock gate sits behind ``ep_clock_gate`` (ICG cell, test enable from
-``scan_en``), which ORs the synchronized reset into the enable, and each SRAM behind a wrapper.
+inside the partition, so every top-level path between partitions is flop to flop across a channel.
+All reset logic is synchronous, the reset synchronizers included. Each clock gate sits behind
+``ep_clock_gate`` (ICG cell, test enable from ``scan_en``), which ORs the synchronized reset into
+the enable, and each SRAM behind a wrapper.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -176,11 +176,18 @@ a gap. Entering the final level it reads level 0, so the next cycle follows with
 ``ctl_restart`` it reads level 0 again.
 
 In clocks when neither macro is needed for the next level, the sequencer scans the levels still
-to come for work left, one level a clock. It restarts the scan from the level after the one in EV
-whenever a change bit is set, and while a scan runs the cluster reports work. A set change bit
-of half-word ``h`` counts for level ``l`` when ``h`` is below the destination of the latest
-write-back in this cycle (already written) or at or above ``first_dst`` of ``l`` (a feedback
-input). Other set bits date from the last cycle and will be rewritten before the level starts.
+to come for work left, one level a clock, and while a scan runs the cluster reports work. The
+schedule leaves destinations in any order, so the cluster checks the order in every
+full-evaluation cycle, which runs every step. Where the destinations increase from step to step,
+a set change bit of half-word ``h`` counts for level ``l`` only when ``h`` is at or below the
+destination of the latest write-back in this cycle (already written) or at or above
+``first_dst`` of ``l`` (a feedback input). Other set bits date from the last cycle and will be
+rewritten before the level starts, and the scan restarts from the level after the one in EV
+whenever a change bit is set. Where they do not increase, a half-word's number cannot tell
+whether a step still to come will rewrite it before the level starts, so every set change bit
+counts, and a bit left over from the last cycle holds the cycle until its rewrite. The scan then
+also restarts at a write-back that finds its bit set, so a stale bit stops counting as soon as
+its rewrite has cleared it.
 
 Exchange
 --------
@@ -201,10 +208,22 @@ Top
 The AHB-Lite slave runs on ``fabric_clk``. Each transfer crosses to the eval domain by a
 four-phase request and acknowledge handshake: address, data and direction are held in fabric
 registers while the request is high, and the eval side takes them once it sees the synchronized
-request. The eval side holds the read data and the response while its acknowledge is high. The
+request. The eval side holds the read data and the response while its acknowledge is high, and
+an eval reset leaves them as they are, because the fabric side may still take them with its
+synchronized acknowledge. A write is handed over three fabric clocks after its data is taken, so
+a fabric reset that reached the pin before that, when the master no longer drives valid data,
+has reached the slave first. The
 eval side accepts a new request only after it has seen the request low, so a transfer is never
 carried out twice, and it comes out of reset in that state. The fabric side sees the eval reset
-through a synchronizer that asserts at once.
+as ``eval_up``, taken from ``eval_rst_n`` by a two-flop synchronizer of its own on
+``fabric_clk``. It answers with ERROR from the third rising edge of ``fabric_clk`` after
+``eval_rst_n`` falls (the fourth when the first stage resolves late), and the request is high
+only in the state that waits for the acknowledge.
+
+Each reset pin is taken by two-flop synchronizers on the clocks that use it, with no
+asynchronous clear, so both its assertion and its release reach the logic at a clock edge.
+Every register and memory write that takes a reset then sees it at the same edge, and a request
+and its data, or a memory write and its data, cannot take the reset in different clocks.
 
 The controller issues steps and broadcasts ``ctl_*`` to every partition with equal register depth,
 counts cycles, evaluations and clocks, and drives ``cyc_*``. The exchange port registers sit at the
@@ -395,8 +414,9 @@ Port budgets count from the mean clock arrival at the port registers, so inserti
 not use up output time. Revision B's 690 ps exchange budgets leave 1250 - 690 - 38 = 522 ps for
 clock-to-output and the path from an ``xout`` register to its pin.
 
-Scan is full. Every flop is a scan flop (SDFH) on a chain, except the six stages of the reset
-synchronizers, which need an asynchronous reset that no ASAP7 scan flop has. Each partition has
+Scan is full. Every flop is a scan flop (SDFH) on a chain, the six stages of the reset
+synchronizers included. In test mode the synchronizers are bypassed, so their stages only shift
+and capture. Each partition has
 four chains, stitched by placement. The top threads chain ``i`` (``scan_in[i]`` to
 ``scan_out[i]``, ``i`` = 0 to 3) through ``u_cluster0`` to ``u_cluster3`` and ``u_exchange``, then
 through its own eval flops, and ends at the west edge. Chain 4 holds the fabric-clock flops, so

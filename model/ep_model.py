@@ -110,6 +110,7 @@ class CycleResult:
         self.open = []
         self.known = []
         self.changed = []
+        self.was_set = []
         self.full = False
         self.evals = 0
 
@@ -361,6 +362,7 @@ class Tile:
             results = [0] * CLUSTERS
             opened = [False] * CLUSTERS
             changed = 0
+            was_set = 0
             known = []
             for c in range(CLUSTERS):
                 step = schedule[c][s]
@@ -428,6 +430,10 @@ class Tile:
                     new = (old & 0xFFFF0000) | value
                 self.net[c][step.dst] = new
                 bit = 1 << step.dst
+
+                # change bit as the write-back finds it
+                if self.tracker[c] & bit:
+                    was_set |= 1 << c
                 if new != old:
                     self.tracker[c] |= bit
                     set_by[c][step.dst] = s
@@ -458,6 +464,7 @@ class Tile:
             result.open.append(opened)
             result.known.append(None if None in known or not known else min(known))
             result.changed.append(changed)
+            result.was_set.append(was_set)
             count = sum(opened)
             if count:
                 result.last_open = s

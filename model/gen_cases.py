@@ -747,8 +747,9 @@ def quiet():
     # write the same half-words in every cluster, and in cycles 2, 5 and 10 nothing else
     # changes, so the work-left scan alone must keep cyc_idle low until they run. A feedback pair
     # sits around them: D (step 25) takes a new value in the full cycle only, and F (step 1)
-    # copies it in cycle 1. Cycles 3 and 7 change nothing, so the testbench may end them as soon
-    # as cyc_idle rises.
+    # copies it in cycle 1. Cycles 3 and 7 change nothing, and as the destinations increase, the
+    # scan leaves out the change bits of the last cycle that a step still to come rewrites, so
+    # the testbench may end these cycles as soon as cyc_idle rises.
     prog = Program("quiet", 1006, steps=31, cycles=12, flags=FLAG_IDLE_END | FLAG_INBOUND_HOLD)
     rng = prog.rng
     steps = prog.steps
@@ -1082,7 +1083,7 @@ def tracker_found(base):
     change, found = SCAN_CHANGE, SCAN_CHANGE + 3
     prog = Program("tracker_%d" % (TRACKER_VARIANTS + 2), 1013 + TRACKER_VARIANTS + 2,
                    steps=TRACKER_STEPS, cycles=3 + 2 * m.CLUSTERS,
-                   flags=FLAG_IDLE_END | FLAG_END_BY)
+                   flags=FLAG_IDLE_END | FLAG_END_BY | FLAG_NEXT_PROGRAM)
     prog.read_back_all = False
     prog.holdoff = SCAN_HOLDOFF
     steps = prog.steps
@@ -1112,10 +1113,75 @@ def tracker_found(base):
     return prog
 
 
+ORDER_STEPS = 63
+ORDER_RING = 10
+ORDER_COPY = 200
+ORDER_READER = 48
+ORDER_READER_DST = 250
+ORDER_CHANGE = 3
+
+
+def order_starts():
+    """Levels of three steps, the final one of four."""
+    return list(range(0, ORDER_STEPS - 2, 3))
+
+
+def tracker_order():
+    # Destinations that do not increase along the schedule, in levels of three steps and a final
+    # one of four. In cluster 0, step 0 keeps a twisted-ring counter in half-word 10, so it
+    # changes in every cycle, and step 3 copies its bit 15 into every lane of half-word 200,
+    # which changes in cycle 3 alone after the full cycle. Steps 4 to 47 write half-words below
+    # 200 in random order, and level 16 (steps 48 to 50) reads half-word 200 and writes
+    # half-word 250 first. So while level 16 is still to come, the change bit of half-word 200
+    # lies above the latest write-back and below the level's first_dst, and from the end of
+    # level 1's hold-off only the work-left scan of cluster 0 keeps cyc_idle low until level 16
+    # runs. Every other operand is a half-word that no step writes, and the other clusters
+    # change nothing after cycle 1. The outbound bits copy the constant inbound bits, so the far
+    # tiles stay idle. The testbench also checks the latest step at which each cycle may end.
+    prog = Program("tracker_%d" % (TRACKER_VARIANTS + 3), 1013 + TRACKER_VARIANTS + 3,
+                   steps=ORDER_STEPS, cycles=8, flags=FLAG_IDLE_END | FLAG_END_BY)
+    prog.read_back_all = False
+    rng = prog.rng
+    steps = prog.steps
+    constants = [h for h in CONSTANTS if h >> 1 != ORDER_RING >> 1]
+    below = rng.sample(range(len(CONSTANTS), ORDER_COPY), ORDER_READER - 2)
+    above = rng.sample([h for h in range(ORDER_COPY + 1, m.HALVES) if h != ORDER_READER_DST],
+                       steps - ORDER_READER)
+    dst = [ORDER_RING] + below[:2] + [ORDER_COPY] + below[2:] + [ORDER_READER_DST] + above
+    prog.allocate(0, dst)
+    for c in range(1, m.CLUSTERS):
+        prog.allocate(c)
+    for c in range(m.CLUSTERS):
+        prog.randomize_net(c)
+        prog.levels(c, order_starts())
+
+    # ring counter from 0x0FFF, so that bit 15 rises in cycle 3
+    ring = ORDER_RING
+    prog.net[0][ring] = (prog.net[0][ring] & 0xFFFF0000) | ((1 << (15 - ORDER_CHANGE)) - 1)
+    prog.put(0, 0, [lane(NOT, (ring, 15))] + [lane(BUF, (ring, i - 1)) for i in range(1, 16)])
+    prog.put(0, 3, [lane(BUF if i & 1 else NOT, (ring, 15)) for i in range(16)])
+    for s in range(ORDER_READER, ORDER_READER + 3):
+        side_a, side_b = rng.sample(constants, 2)
+        prog.put(0, s, [lane(sensitive(rng), (ORDER_COPY, i), (side_a, rng.randrange(32)),
+                             (side_b, rng.randrange(32))) for i in range(16)])
+    for s in range(steps + 1):
+        if s not in prog.lanes[0]:
+            prog.put(0, s, random_step(rng, constants))
+    for c in range(1, m.CLUSTERS):
+        for s in range(steps + 1):
+            prog.put(c, s, constant_step(prog))
+    for k in range(steps + 1):
+        for port in range(64):
+            prog.send(k, port, ("in", port))
+    steady_xin(prog, mask=m.MASK64)
+    return prog
+
+
 def tracker():
     programs = [tracker_variant(v) for v in range(TRACKER_VARIANTS)] + [tracker_scan()]
     programs.append(tracker_chain(programs[-1]))
     programs.append(tracker_found(programs[-1]))
+    programs.append(tracker_order())
     return programs
 
 
@@ -1133,8 +1199,6 @@ def check_rules(tile, prog):
                 raise ValueError("cluster %d step %d: unused schedule bits set" % (c, s))
             if s < 4 and decoded[s].rcv_en:
                 raise ValueError("cluster %d step %d: rcv_en in steps 0 to 3" % (c, s))
-            if s and decoded[s].dst <= decoded[s - 1].dst:
-                raise ValueError("cluster %d step %d: destinations not increasing" % (c, s))
         expected, index = 0, 0
         while True:
             if index >= m.LEVELS:
@@ -1192,32 +1256,144 @@ def snapshot(tile):
 END_LATENCY = 4
 
 
-def end_deadline(prog, result):
-    """Latest step at which a cycle that the testbench ends on cyc_idle may end, or None.
+def end_deadlines(prog, results):
+    """Latest step at which each cycle may end when the testbench ends it on cyc_idle, or None.
 
     The tile has work left until the hold-off of its last ungated step has run out, that step's
     results have left the exchange, and each cluster's scan has read every level after the step
-    in EV when its last change bit was set (or every level, from the start of the cycle). A read
-    takes one clock, and a level fetch takes at most one more per level, so with levels of two
-    steps or more the scan needs at most two clocks a level. Clock 0 issues step 0. From the
-    clock in which no work is left, the scan's work flag, the cluster's status register and the
-    port register delay cyc_idle by three clocks, and the end request seen with step k makes
-    k + 1 the last step.
+    in EV at its last restart (or every level, from the start of the cycle). A read takes one
+    clock, and a level fetch takes at most one more per level, so with levels of two steps or
+    more the scan needs at most two clocks a level. Clock 0 issues step 0, and the write-back of
+    step s restarts the scan in clock s + 6. From the first clock in which no work is left, the
+    scan's work flag, the cluster's status register and the port register delay cyc_idle by
+    three clocks, and the end request seen with step k makes k + 1 the last step.
+
+    What restarts a cluster's scan depends on the order of its destinations, which the tile
+    checks in the full-evaluation cycle. Where they increase from step to step, a write-back
+    restarts the scan when it sets a change bit, and a set bit that a step still to come
+    rewrites does not count. Elsewhere every set bit counts, and a write-back restarts the scan
+    when it sets its change bit or finds it set. There the model, which runs every step, also
+    differs from a tile that ended the cycle early. A change bit that a left-out step would have
+    cleared is still set in the tile in the next cycle, and its write-back there restarts the
+    scan as well.
     """
-    if result.full:
-        return None
+    held = [set() for _ in range(m.CLUSTERS)]
+    late = []
+    for result in results:
+        late.append(None if result.full else end_deadline(prog, result, held))
+        held = [kept_bits(prog, result, c, held[c]) for c in range(m.CLUSTERS)]
+    return late
+
+
+def ordered(prog, cluster):
+    """True when the destinations of cluster increase from step to step."""
+    dst = prog.dst[cluster]
+    return all(a < b for a, b in zip(dst, dst[1:]))
+
+
+def mask_halves(prog, cluster, first, last):
+    """Half-words in the mask of the level of cluster from step first to step last."""
+    if first in prog.empty_mask[cluster]:
+        return set()
+    return {ref[0] for s in range(first, last + 1) for _, refs in prog.lanes[cluster][s]
+            for ref in refs if ref is not None}
+
+
+def kept_bits(prog, result, cluster, held):
+    """Half-words whose change bit the tile may hold after the cycle of result although the
+    model has cleared it, from the steps that an early end may leave out. Only a cluster that
+    counts every set bit restarts its scan on them."""
+    if result.full or ordered(prog, cluster):
+        return set()
+    issued = max(result.last_open, result.last_change, earliest_end(prog, result))
+    kept = set(held)
+    for s in range(result.last_step + 1):
+        half = prog.dst[cluster][s]
+        if s <= issued:
+            kept.discard(half)
+        elif result.was_set[s] >> cluster & 1:
+            kept.add(half)
+    return kept
+
+
+def earliest_end(prog, result):
+    """Earliest last step of a cycle that the testbench ends on cyc_idle.
+
+    cyc_idle high in clock x ends the cycle at step x + 1. It is low while x is below 4 and
+    while a scan's work flag was set in clock x - 2. The flag is set from clock 2 until the
+    scan from the start of the cycle can have read the final level, which takes a read for
+    every level before it or the level before it entering EV. A restart at the write-back of
+    step s sets it in clock s + 6, unless the final level has entered EV by then.
+    """
+    busy = set()
+    for c in range(m.CLUSTERS):
+        spans = prog.level_spans(c)
+        final = len(spans) - 1
+        reach = 1 + final if final == 0 else min(1 + final, spans[final - 1][0] + 3)
+        busy |= set(range(2, reach + 1))
+        busy |= {s + 6 for s, _ in scan_restarts(prog, result, c, ())
+                 if s <= spans[final][0] - 2}
+    x = 4
+    while x - 2 in busy:
+        x += 1
+    return x + 1
+
+
+def scan_restarts(prog, result, cluster, held):
+    """Steps whose write-back may restart the scan of cluster in the cycle of result, each with
+    True when the write-back may clear its change bit."""
+    if ordered(prog, cluster):
+        return [(s, False) for s in range(result.last_step + 1)
+                if result.changed[s] >> cluster & 1]
+    held = set(held)
+    steps = []
+    for s in range(result.last_step + 1):
+        half = prog.dst[cluster][s]
+        change = result.changed[s] >> cluster & 1
+        if change or result.was_set[s] >> cluster & 1 or half in held:
+            steps.append((s, not change))
+        held.discard(half)
+    return steps
+
+
+def end_deadline(prog, result, held):
+    """Deadline of one cycle that is not a full-evaluation one, with held as in kept_bits."""
+
+    # first clock with the scan through after the write-back of step s, or from step -1 the
+    # start of the cycle
+    def scanned(cluster, s):
+        restart, passed = (s + 6, s + 1) if s >= 0 else (1, -1)
+        remaining = [(first, last) for first, last in prog.level_spans(cluster) if first > passed]
+        if any(first == last for first, last in remaining):
+            return None
+        return restart + 2 * len(remaining) + 1
+
+    # A scan that meets a set bit holds its level as a hit until the level reaches EV or the
+    # scan restarts, so the cluster may have work until a write-back clears a bit that a later
+    # level reads, however late that comes.
+    def clears_hit(cluster, s):
+        half = prog.dst[cluster][s]
+        return any(half in mask_halves(prog, cluster, first, last)
+                   for first, last in prog.level_spans(cluster) if first > s)
+
     ready = [4]
     for s, opened in enumerate(result.open):
         if any(opened):
             ready += [s + 6 + prog.holdoff, s + 10]
-    for c in range(m.CLUSTERS):
-        changes = [s for s, changed in enumerate(result.changed) if changed >> c & 1]
-        restart, passed = (changes[-1] + 6, changes[-1] + 1) if changes else (1, -1)
-        remaining = [(first, last) for first, last in prog.level_spans(c) if first > passed]
-        if any(first == last for first, last in remaining):
-            return None
-        ready.append(restart + 2 * len(remaining) + 1)
-    last = max(ready) + END_LATENCY
+
+    # A restart replaces the scan before it, and once the work is over it no longer holds
+    # cyc_idle low.
+    through = [scanned(c, -1) for c in range(m.CLUSTERS)]
+    restarts = sorted((s, c, clears) for c in range(m.CLUSTERS)
+                      for s, clears in scan_restarts(prog, result, c, held[c]))
+    for s, c, clears in restarts:
+        over = None if None in through else max(ready + through)
+        if over is not None and s + 6 > over and not (clears and clears_hit(c, s)):
+            continue
+        through[c] = scanned(c, s)
+    if None in through:
+        return None
+    last = max(ready + through) + END_LATENCY
     return last if last < prog.steps else None
 
 
@@ -1284,12 +1460,14 @@ def check_intent(prog, load, tile, results):
         ok = (snapshot(full) != snapshot(tile)
               and [r.last_step for r in results] == [23, 17, 23, 3, 20])
     elif name == "quiet_1":
-        ok = (all(ran(results, 2, x) == ([24, 25, 26, 27] if x == 0 else [])
+        ok = (all(ordered(prog, c) for c in range(m.CLUSTERS))
+              and all(ran(results, 2, x) == ([24, 25, 26, 27] if x == 0 else [])
                   for x in range(m.CLUSTERS))
               and all(results[c].last_open < 0 and results[c].last_change < 0 for c in (3, 7))
               and all(ran(results, 5, x) == [28, 29, 30, 31] for x in range(m.CLUSTERS)))
     elif name in ("quiet", "quiet_moved"):
-        ok = (all(1 in ran(results, 1, c) for c in range(m.CLUSTERS))
+        ok = (all(ordered(prog, c) for c in range(m.CLUSTERS))
+              and all(1 in ran(results, 1, c) for c in range(m.CLUSTERS))
               and all(results[c].last_open < 0 and results[c].last_change < 0 for c in (3, 7))
               and all(ran(results, 2, x) == [24, 25, 26, 27] for x in range(m.CLUSTERS))
               and all(ran(results, 5, x) == [28, 29, 30, 31] for x in range(m.CLUSTERS)))
@@ -1324,6 +1502,8 @@ def check_intent(prog, load, tile, results):
         ok = (all(ran(results, 2, x) == first for x in range(m.CLUSTERS))
               and all(ran(results, 3 + 2 * c + k, x) == first + (own[k] if x == c else [])
                       for c in range(m.CLUSTERS) for k in range(2) for x in range(m.CLUSTERS)))
+    elif name == "tracker_%d" % (TRACKER_VARIANTS + 3):
+        ok = order_intent(prog, results)
     elif name == "tracker_%d" % TRACKER_VARIANTS:
         ok = all(ran(results, 3 + 2 * i, x) == ([0, 1, 2, 3, 28, 29, 30, 31] if x == c else [])
                  for i, (c, _) in enumerate(prog.scan_events) for x in range(m.CLUSTERS))
@@ -1333,6 +1513,28 @@ def check_intent(prog, load, tile, results):
         ok = True
     if not ok:
         raise ValueError("%s does not do what it should" % name)
+
+
+def order_intent(prog, results):
+    """Half-word 200 of cluster 0 changes in cycle 3 alone after the full cycle, and level 16
+    runs then and in no other cycle. The other clusters run nothing after the full cycle, and
+    steps 4 to 47 write below 200. Only the destinations of cluster 0 do not increase, so its
+    scan alone counts every set bit. Cycle 3 has no deadline, as the hold-off of level 16 runs
+    past step 63, and every other cycle from 2 on has one."""
+    later = range(1, prog.cycles)
+    dst = prog.dst[0]
+    start = span_steps(prog, 0, 0) + span_steps(prog, 0, 3)
+    reader = span_steps(prog, 0, ORDER_READER)
+    copied = [n for n in later if results[n].changed[3] & 1]
+    late = end_deadlines(prog, results)
+    return (all(h < ORDER_COPY for h in dst[4:ORDER_READER]) and dst[3] == ORDER_COPY
+            and [ordered(prog, c) for c in range(m.CLUSTERS)] == [False, True, True, True]
+            and dst[ORDER_READER] == ORDER_READER_DST and copied == [ORDER_CHANGE]
+            and all(ran(results, n, 0) == start + (reader if n == ORDER_CHANGE else [])
+                    for n in later)
+            and all(not ran(results, n, x) for n in later for x in range(1, m.CLUSTERS))
+            and late[ORDER_CHANGE] is None
+            and all(late[n] is not None for n in range(2, prog.cycles) if n != ORDER_CHANGE))
 
 
 def tracker_intent(prog, results):
@@ -1403,7 +1605,7 @@ def emit(prog, load, expect, results, evals, clocks):
     write_hex(os.path.join(folder, "active.hex"),
               header + "\n// per cycle: last step that ran or changed a half-word", active)
     if flags & FLAG_END_BY:
-        late = [end_deadline(prog, result) for result in results]
+        late = end_deadlines(prog, results)
         write_hex(os.path.join(folder, "late.hex"),
                   header + "\n// per cycle: latest last step when the cycle is ended on cyc_idle",
                   [m.MASK32 if step is None else step for step in late])

@@ -149,6 +149,24 @@ def test_known_work():
     assert second.open[1] == [True] * 4 and second.known[1] == 0
 
 
+def test_change_bit_before_write():
+    # With a mask that misses half 40, the copy in half 42 changes in the full cycle alone. The
+    # next cycle finds its change bit set and clears it, and the cycle after finds it clear.
+    # The toggle in half 40 finds its bit set in every cycle after the full one.
+    tile = toggle_program(1 << 5)
+    first = tile.run_cycle(no_xin())
+    second = tile.run_cycle(no_xin())
+    third = tile.run_cycle(no_xin())
+    assert first.was_set == [0] * (STEPS + 1)
+    assert first.changed[0] == 0xF and first.changed[1] == 0xF
+    assert second.was_set[0] == 0xF and second.changed[0] == 0xF
+    assert second.was_set[1] == 0xF and second.changed[1] == 0
+    assert third.was_set[0] == 0xF and third.changed[0] == 0xF
+    assert third.was_set[1] == 0 and third.changed[1] == 0
+    assert tile.tracker[0] >> 40 & 1 == 1 and tile.tracker[0] >> 42 & 1 == 0
+    assert all(r.was_set[s] == 0 for r in (first, second, third) for s in range(2, STEPS + 1))
+
+
 def test_first_cycle():
     # BUF of a zero constant into a zero destination does not change it, so only the
     # full-evaluation cycle makes the NOT after it run.

@@ -3,6 +3,9 @@
 // acknowledge handshake while the data phase is stretched. Wrong size or alignment, and an eval
 // domain in reset, end the transfer with ERROR without a hand-over. After an ERROR caused by an
 // eval reset, and after a fabric reset, the next request waits until the acknowledge is low.
+// eval_up comes from a synchronizer on clk, and the request is high in WAIT and in no other
+// state. A write waits in HOLD until a fabric reset that reached the pin before its data was
+// taken has come through the reset synchronizer, since a master in reset drives no valid data.
 module ep_ahb_slave (
   input  wire        clk,
   input  wire        rst_n,
@@ -39,7 +42,6 @@ module ep_ahb_slave (
   reg  [2:0]  state;
   reg  [2:0]  state_next;
   reg         req_q;
-  reg         req_next;
   reg         hreadyout_q;
   reg         hresp_q;
   reg  [19:2] addr_q;
@@ -61,9 +63,18 @@ module ep_ahb_slave (
   wire refuse     = (hsize != 3'b010) | (haddr[1:0] != 2'b00) | ~eval_up;
   wire take_rsp   = (state == WAIT) & eval_up & ack_sync;
 
+  // Write settling, three clocks from the data edge to the request
+  reg  [1:0]  settle;
+  always @(posedge clk) begin
+    if (state == WDATA)
+      settle <= write_q ? 2'd2 : 2'd0;
+    else if (settle != 2'd0)
+      settle <= settle - 2'd1;
+  end
+  wire settled = (state == WDATA) ? ~write_q : (settle == 2'd0);
+
   always @(*) begin
     state_next = state;
-    req_next   = req_q;
     case (state)
       IDLE, ERR2: begin
         if (accept)
@@ -77,9 +88,8 @@ module ep_ahb_slave (
       WDATA, HOLD: begin
         if (!eval_up) begin
           state_next = ERR1;
-        end else if (!ack_sync) begin
+        end else if (!ack_sync && settled) begin
           state_next = WAIT;
-          req_next   = 1'b1;
         end else begin
           state_next = HOLD;
         end
@@ -87,15 +97,12 @@ module ep_ahb_slave (
       WAIT: begin
         if (!eval_up) begin
           state_next = ERR1;
-          req_next   = 1'b0;
         end else if (ack_sync) begin
           state_next = rsp_error ? ERR1 : IDLE;
-          req_next   = 1'b0;
         end
       end
       default: begin
         state_next = IDLE;
-        req_next   = 1'b0;
       end
     endcase
   end
@@ -108,7 +115,7 @@ module ep_ahb_slave (
       hresp_q     <= 1'b0;
     end else begin
       state       <= state_next;
-      req_q       <= req_next;
+      req_q       <= (state_next == WAIT);
       hreadyout_q <= (state_next == IDLE) | (state_next == ERR2);
       hresp_q     <= (state_next == ERR1) | (state_next == ERR2);
     end

@@ -1,8 +1,12 @@
 // Work-left scan of the level sequencer. It reads the levels still to come, one a clock in the
 // clocks that the prefetch leaves free, and flags work while it runs, while a level it found
 // has work and through a full-evaluation cycle. The levels still to come start after the level
-// whose first step was last in EV, and there are none once the final level got there. A set
-// change bit restarts the scan, and a hit is held until its level reaches EV.
+// whose first step was last in EV, and there are none once the final level got there. Every set
+// change bit counts, unless the last full-evaluation cycle saw the destinations increase from
+// step to step: then a bit above the latest write-back and below the level's first destination
+// belongs to a step that will rewrite it first. A write-back that sets a change bit restarts the
+// scan, and so does one that clears a bit in a schedule not seen in order. A hit is held until
+// its level reaches EV or the scan restarts.
 module ep_level_scan (
   input  wire         clk,
   input  wire         rst_n,
@@ -10,6 +14,11 @@ module ep_level_scan (
   input  wire         start,
   input  wire         full,
   input  wire         stop,
+  // step in RD
+  input  wire         rd_valid,
+  input  wire         rd_cycle_first,
+  input  wire         rd_full,
+  input  wire [7:0]   rd_dst,
   // level entry in EV
   input  wire         ev_level_first,
   input  wire         ev_cycle_first,
@@ -66,6 +75,33 @@ module ep_level_scan (
       latest <= wb_dst;
   end
 
+  // Destination order of the last full-evaluation cycle, checked as its steps pass RD and
+  // taken at step 0 of the next cycle
+  reg       checking;
+  reg       rising;
+  reg       ordered;
+  reg [7:0] rd_last;
+  wire      rd_start = rd_valid & rd_cycle_first;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+      ordered  <= 1'b0;
+    end else if (rd_start) begin
+      checking <= rd_full;
+      ordered  <= ~rd_full & (checking ? rising : ordered);
+    end
+  end
+  always @(posedge clk) begin
+    if (rd_start)
+      rising <= 1'b1;
+    else if (rd_valid && (rd_dst <= rd_last))
+      rising <= 1'b0;
+  end
+  always @(posedge clk) begin
+    if (rd_valid)
+      rd_last <= rd_dst;
+  end
+
   // counted change bits of the level on the macro outputs
   wire [255:0] above_first;
   wire [255:0] above_inverse;
@@ -83,7 +119,7 @@ module ep_level_scan (
   genvar h;
   generate
     for (h = 0; h < 256; h = h + 1) begin : g_counted
-      assign counted[h] = above_first[h] | (written & above_inverse[255 - h]);
+      assign counted[h] = ~ordered | above_first[h] | (written & above_inverse[255 - h]);
     end
   endgenerate
 
@@ -114,7 +150,8 @@ module ep_level_scan (
   assign read = running & free;
   assign address = base;
 
-  wire change_set = wb_valid & wb_change;
+  // A clear matters only where every set bit counts, since a stale bit holds a hit there
+  wire rescan = wb_valid & (wb_change | ~ordered & changed[wb_dst]);
 
   always @(posedge clk) begin
     if (!rst_n || stop) begin
@@ -138,7 +175,7 @@ module ep_level_scan (
         running  <= 1'b0;
         inflight <= 1'b0;
         hit      <= 1'b0;
-      end else if (change_set || reached) begin
+      end else if (rescan || reached) begin
         running  <= 1'b1;
         pointer  <= floor_now;
         inflight <= 1'b0;
@@ -163,7 +200,7 @@ module ep_level_scan (
     else if (start)
       work_flag <= 1'b1;
     else
-      work_flag <= full_cycle | (floor_now_valid & (change_set | running & ~done | hit | found));
+      work_flag <= full_cycle | (floor_now_valid & (rescan | running & ~done | hit | found));
   end
 
   assign work = work_flag;

@@ -13,9 +13,7 @@ module ep_level_seq (
   input  wire         seq_full,
   input  wire         restart,
   input  wire         rd_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [7:0]   rd_dst,
-  /* verilator lint_on UNUSEDSIGNAL */
   output wire         rd_read_en,
   input  wire         ev_valid,
   input  wire [7:0]   ev_dst,
@@ -210,6 +208,10 @@ module ep_level_seq (
     .start          (seq_cycle_first),
     .full           (seq_full),
     .stop           (restart | quiet),
+    .rd_valid       (rd_valid),
+    .rd_cycle_first (rd_cycle_first),
+    .rd_full        (rd_full),
+    .rd_dst         (rd_dst),
     .ev_level_first (ev_level_first),
     .ev_cycle_first (ev_cycle_first),
     .ev_level       (ev_level),

@@ -193,11 +193,13 @@ module ep_regs (
   end
 
   // Response, held while the acknowledge is high
+  // The gate ignores the reset, so an eval reset leaves the response that the fabric side may
+  // still take with its synchronized acknowledge as it was.
   wire response_clk;
 
   ep_clock_gate u_response_gate (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .enable  (answer),
     .scan_en (scan_en),
     .gclk    (response_clk)

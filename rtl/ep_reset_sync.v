@@ -1,4 +1,5 @@
-// Reset synchronizer: asynchronous assertion, release after two clocks
+// Reset synchronizer: the reset pin is taken by two flops, so both its assertion and its
+// release reach the logic at an edge of clk, two or three clocks after the pin changes
 module ep_reset_sync (
   input  wire clk,
   input  wire arst_n,
@@ -9,14 +10,9 @@ module ep_reset_sync (
   reg stage1;
   reg stage2;
 
-  always @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  always @(posedge clk) begin
+    stage1 <= arst_n;
+    stage2 <= stage1;
   end
 
   // In test mode the reset pin drives the logic directly, so scan controls it

@@ -54,7 +54,7 @@ module ep_tile (
     .rst_n     (fabric_rst_sync_n)
   );
 
-  // The fabric side sees an eval reset at once and its release two fabric clocks late
+  // Eval reset as the fabric side sees it
   ep_reset_sync u_eval_up_sync (
     .clk       (fabric_clk),
     .arst_n    (eval_rst_n),

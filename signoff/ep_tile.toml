@@ -66,7 +66,8 @@ reason = "scan flops and chains are added by the flow after synthesis, and funct
 scheme = "reset"
 from = ["eval_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through ep_reset_sync, eval_rst_n also into the fabric domain as eval_up"
+to = ["u_eval_rst_sync.stage1", "u_fabric_rst_sync.stage1", "u_eval_up_sync.stage1"]
+reason = "each reset pin is taken only by the first stage of a two-flop synchronizer (ep_reset_sync, no asynchronous clear) on each clock that uses it, eval_rst_n also on fabric_clk as eval_up, so both its assertion and its release reach the logic at a clock edge"
 
 [[crossing]]
 scheme = "synchroniser"

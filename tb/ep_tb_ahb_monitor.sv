@@ -35,7 +35,8 @@ module ep_tb_ahb_monitor (
                hreadyout, hresp);
   endtask
 
-  // rising edges seen with the reset pin low
+  // Rising edges seen with the reset pin low. The pin passes two synchronizer flops, so the
+  // slave takes the reset at the third edge.
   always @(posedge clk)
     if (rst_n)
       reset_edges <= 0;
@@ -50,7 +51,7 @@ module ep_tb_ahb_monitor (
       last_ready = 1'b1;
       last_resp  = 1'b0;
     end else if (!rst_n) begin
-      if (reset_edges >= 2 && !(hreadyout && !hresp))
+      if (reset_edges >= 3 && !(hreadyout && !hresp))
         complain("slave not at idle during its reset");
       data_phase = 1'b0;
       last_ready = 1'b1;

@@ -319,6 +319,15 @@ module ep_tile_tb;
     else if (fabric_edges_up < 1000)
       fabric_edges_up <= fabric_edges_up + 1;
 
+  // Third rising edge of fabric_clk after the eval reset pin fell. The fabric side's
+  // synchronizer passes the reset on at the second, so the slave's response turns to ERROR at
+  // the third, and the master sees the transfer end one clock later.
+  real         eval_reset_reached;
+  always @(negedge eval_rst_n) begin : eval_reset_edges
+    repeat (3) @(posedge fabric_clk);
+    eval_reset_reached = $realtime;
+  end
+
   task automatic lose(input logic [11:0] tag);
     result_done[tag] = 1'b1;
     result_lost[tag] = 1'b1;
@@ -1264,7 +1273,6 @@ module ep_tile_tb;
     logic [31:0] data;
     int          tag;
     int          refused;
-    real         landing;
     bit          write;
     string       name;
     string       answers[2];
@@ -1288,15 +1296,15 @@ module ep_tile_tb;
           repeat (offset) @(posedge fabric_clk);
           #(fabric_period * (0.1 + 0.8 * real'(test_random() % 1000) / 1000.0));
         end
-        landing = $realtime;
         pulse(kind);
 
         // the transfer in flight
         if (kind == RESET_EVAL) begin
           ahb_wait(tag);
-          if (!result_error[tag] && result_time[tag] > landing + 2.0 * fabric_period)
-            fail($sformatf("%s: OKAY although the eval domain was reset while it waited",
-                           name));
+          if (!result_error[tag] && result_time[tag] > eval_reset_reached)
+            fail($sformatf("%s: OKAY after the eval reset reached the fabric side", name));
+          if (result_error[tag] && result_time[tag] < eval_reset_reached + fabric_period)
+            fail($sformatf("%s: ERROR before the eval reset reached the fabric side", name));
           if (!result_error[tag] && !write && result_rdata[tag] !== current)
             fail($sformatf("%s: read %08h, expected %08h", name, result_rdata[tag], current));
         end else if (!result_done[tag]) begin

@@ -197,9 +197,7 @@ if {$level eq "ep_cluster" && [dict exists $by_master fakeram7_64x256] && [dict 
 
 # Scan
 # Every flop a scan flop, scan_en at every SE pin through buffers only, and each chain
-# from scan_in[i] to scan_out[i]. Only the tile's reset synchronizers keep plain flops,
-# because no ASAP7 scan flop has an asynchronous reset. The trace ring's flops are counted
-# on chains 0 to 3.
+# from scan_in[i] to scan_out[i]. The trace ring's flops are counted on chains 0 to 3.
 proc loads_of {net} {
   set loads {}
   if {$net eq "NULL"} {
@@ -230,8 +228,7 @@ foreach iterm [loads_of [[$block findBTerm scan_en] getNet]] {
 set scan_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  set exempt [expr {$level eq "ep_tile" && [regexp {^DFFASR} $master]}]
-  if {[regexp {^(DFF|ASYNC_DFF)} $master] && !$exempt} {
+  if {[regexp {^(DFF|ASYNC_DFF)} $master]} {
     fail scan "[$inst getName] is a plain $master"
   }
   if {[string match SDF* $master]} {
