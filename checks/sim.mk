@@ -111,12 +111,16 @@ $(addprefix reset-sync-fault-,$(RESET_SYNC_FAULTS)): reset-sync-fault-%:
 # Directed run of the AHB slave with the control registers. A register write is cut by an eval
 # reset that falls just before an edge, the slave's state and request are placed split at that
 # edge, and the read after the reset must complete with OKAY. The run without the placed split
-# is the bench's own control. SLAVE_SPLIT_RTL=folder points it at other RTL, and each fault
-# patches a copy of rtl/ and must fail with a line of the rule that its name begins with.
+# is the bench's own control. In the late runs a fabric reset falls just before the edge that
+# takes a write's data, and the write must not be handed over, also where the fabric reset
+# synchronizer's first stage is placed to resolve one clock late. SLAVE_SPLIT_RTL=folder points
+# it at other RTL, and each fault patches a copy of rtl/ and must fail with a line of the rule
+# that its name begins with.
 SLAVE_SPLIT_RTL ?= rtl
 SLAVE_SPLIT_DIR ?= $(SIM_DIR)/slave_split
 SLAVE_SPLIT_SOURCES := ep_ahb_slave.v ep_regs.v ep_sync.v ep_clock_gate.v ep_reset_sync.v
-SLAVE_SPLIT_RUNS := split1_phase211 split1_phase587 split1_phase1043 split0_phase211
+SLAVE_SPLIT_RUNS := split1_phase211 split1_phase587 split1_phase1043 split0_phase211 \
+  late1_phase211 late1_phase587 late0_phase211
 SLAVE_SPLIT_FAULTS := $(basename $(notdir $(wildcard tests/cases/slave_split_faults/*.patch)))
 SLAVE_SPLIT_FAULT_DIR := $(SIM_DIR)/slave_split_faults
 
@@ -130,8 +134,12 @@ check-slave-split:
 	  || { cat $(SLAVE_SPLIT_DIR)/compile.log; echo "FAIL tool: iverilog could not compile the bench"; exit 1; }
 	@status=0; \
 	for run in $(SLAVE_SPLIT_RUNS); do \
-	  split=$${run%%_*}; phase=$${run##*phase}; \
-	  vvp -n $(SLAVE_SPLIT_DIR)/tb.vvp +placed_split=$${split#split} +eval_phase=$$phase \
+	  kind=$${run%%_*}; phase=$${run##*phase}; \
+	  case $$kind in \
+	    split*) mode=+placed_split=$${kind#split} ;; \
+	    late*) mode=+late_reset=$${kind#late} ;; \
+	  esac; \
+	  vvp -n $(SLAVE_SPLIT_DIR)/tb.vvp $$mode +eval_phase=$$phase \
 	    > $(SLAVE_SPLIT_DIR)/$$run.log 2>&1; \
 	  grep -E "^(FAIL|  |slave_split)" $(SLAVE_SPLIT_DIR)/$$run.log; \
 	  grep -q "^slave_split: PASS" $(SLAVE_SPLIT_DIR)/$$run.log || status=1; \

@@ -17,7 +17,8 @@ module ICGx1_ASAP7_75t_R (CLK, ENA, SE, GCLK);
 endmodule
 
 // An eval reset that cuts a register write, with the slave's state and request split as a
-// reset racing the edge F1 could leave them, then a read that must complete
+// reset racing the edge F1 could leave them, then a read that must complete. With late_reset,
+// a fabric reset cuts the write instead, and the write must not reach the register.
 module slave_split_tb;
 
   localparam FABRIC_HALF   = 1250;
@@ -52,6 +53,7 @@ module slave_split_tb;
 
   integer eval_phase;
   integer placed_split;
+  integer late_reset;
   integer failures = 0;
 
   // Clocks, 400 MHz fabric and 800 MHz eval, with an eval phase that each run picks
@@ -61,6 +63,8 @@ module slave_split_tb;
       eval_phase = 211;
     if (!$value$plusargs("placed_split=%d", placed_split))
       placed_split = 1;
+    if (!$value$plusargs("late_reset=%d", late_reset))
+      late_reset = -1;
     #(eval_phase);
     forever #EVAL_HALF eval_clk = ~eval_clk;
   end
@@ -290,6 +294,95 @@ module slave_split_tb;
   time       edge_time;
   reg [8*160-1:0] message;
 
+  task finish_run;
+    begin
+      if (late_reset >= 0)
+        $sformat(message, "eval phase %0d ps, late reset %0d", eval_phase, late_reset);
+      else
+        $sformat(message, "eval phase %0d ps, placed split %0d", eval_phase, placed_split);
+      if (failures == 0)
+        $display("slave_split: PASS (%0s)", message);
+      else
+        $display("slave_split: FAILED (%0s)", message);
+      $finish;
+    end
+  endtask
+
+  // Write accepted at F0, the fabric reset falls just before F1, the edge that takes the data.
+  // The master is in reset from then on and drives no valid data. With late_reset = 1 the
+  // first stage of the fabric reset synchronizer resolves one clock late, so the slave takes
+  // the reset at F4 and not at F3. The request must not rise, and STEPS keeps its old value.
+  task fabric_cut_write;
+    reg     request_seen;
+    integer reset_edge;
+    begin
+      repeat (8) @(posedge fabric_clk);
+      address_phase(1'b1, STEPS_ADDRESS);
+      #DRIVE_DELAY;
+      hsel   = 1'b0;
+      htrans = 1'b0;
+      hwdata = 32'h000000a5;
+      if (u_slave.state !== WDATA || u_slave.ack_sync !== 1'b0)
+        fail("bench", "the slave is not in WDATA with the acknowledge low after F0");
+      request_seen = 1'b0;
+      reset_edge = 0;
+      fork
+        begin
+          #(2 * FABRIC_HALF - DRIVE_DELAY - RESET_LEAD);
+          reset_time = $time;
+          fabric_rst_n = 1'b0;
+          hwdata = 32'hxxxxxxxx;
+        end
+        begin
+          @(posedge fabric_clk);
+          edge_time = $time;
+          if (late_reset == 1) begin
+            #1;
+            u_fabric_rst_sync.stage1 = 1'b1;
+          end
+          // synchronized reset low after F2, or after F3 where it resolves late
+          for (clocks = 1; clocks <= 4 && reset_edge == 0; clocks = clocks + 1) begin
+            @(posedge fabric_clk);
+            #1;
+            if (fabric_rst_sync_n === 1'b0)
+              reset_edge = clocks;
+          end
+        end
+        begin
+          repeat (12) begin
+            @(posedge fabric_clk);
+            #1;
+            if (req === 1'b1 && !request_seen)
+              fail("settle", "the request rose for the write cut by the fabric reset");
+            request_seen = request_seen | (req === 1'b1);
+          end
+        end
+      join
+      if (edge_time - reset_time != RESET_LEAD)
+        fail("bench", "the fabric reset did not fall just before F1");
+      if (reset_edge != (late_reset == 1 ? 2 : 1))
+        fail("bench", "the fabric reset did not reach the slave at the edge placed for it");
+
+      // Release away from an edge, then read once the release has come through
+      #(FABRIC_HALF);
+      fabric_rst_n = 1'b1;
+      repeat (6) @(posedge fabric_clk);
+      transfer(1'b0, STEPS_ADDRESS, 32'd0, read_data, error, done);
+      if (!done) begin
+        $sformat(message,
+                 "the STEPS read after the fabric reset did not complete in %0d fabric clocks",
+                 WAIT_LIMIT);
+        fail("hang", message);
+      end
+      else if (error)
+        fail("response", "the STEPS read after the fabric reset ended with ERROR");
+      else if (read_data !== 32'h0000005a)
+        fail("settle", "STEPS took the write cut by the fabric reset");
+      else
+        $display("  read after the fabric reset: OKAY, STEPS = 5a, write not handed over");
+    end
+  endtask
+
   initial begin
     // Both resets, then a write and a read that prove the path
     repeat (EVAL_RESET + 4) @(posedge eval_clk);
@@ -304,6 +397,11 @@ module slave_split_tb;
     transfer(1'b0, STEPS_ADDRESS, 32'd0, read_data, error, done);
     if (!done || error || read_data !== 32'h0000005a)
       fail("bench", "STEPS did not read back the value written");
+
+    if (late_reset >= 0) begin
+      fabric_cut_write;
+      finish_run;
+    end
 
     // Write accepted at F0, the eval reset falls just before F1. The idle clocks let the
     // acknowledge of the read fall first, so the write goes to WDATA and not to HOLD.
@@ -361,18 +459,13 @@ module slave_split_tb;
     else
       $display("  read after the eval reset: OKAY, STEPS = 0");
 
-    if (failures == 0)
-      $display("slave_split: PASS (eval phase %0d ps, placed split %0d)", eval_phase, placed_split);
-    else
-      $display("slave_split: FAILED (eval phase %0d ps, placed split %0d)", eval_phase, placed_split);
-    $finish;
+    finish_run;
   end
 
   initial begin
     #(2000 * 2 * FABRIC_HALF);
     fail("hang", "the run did not finish");
-    $display("slave_split: FAILED (eval phase %0d ps, placed split %0d)", eval_phase, placed_split);
-    $finish;
+    finish_run;
   end
 
 endmodule

@@ -1126,50 +1126,54 @@ def order_starts():
     return list(range(0, ORDER_STEPS - 2, 3))
 
 
+def order_change(cluster):
+    """Cycle in which half-word 200 of cluster changes, each cluster in its own."""
+    return ORDER_CHANGE + 2 * cluster
+
+
 def tracker_order():
     # Destinations that do not increase along the schedule, in levels of three steps and a final
-    # one of four. In cluster 0, step 0 keeps a twisted-ring counter in half-word 10, so it
+    # one of four, in every cluster. Step 0 keeps a twisted-ring counter in half-word 10, so it
     # changes in every cycle, and step 3 copies its bit 15 into every lane of half-word 200,
-    # which changes in cycle 3 alone after the full cycle. Steps 4 to 47 write half-words below
-    # 200 in random order, and level 16 (steps 48 to 50) reads half-word 200 and writes
-    # half-word 250 first. So while level 16 is still to come, the change bit of half-word 200
-    # lies above the latest write-back and below the level's first_dst, and from the end of
-    # level 1's hold-off only the work-left scan of cluster 0 keeps cyc_idle low until level 16
-    # runs. Every other operand is a half-word that no step writes, and the other clusters
-    # change nothing after cycle 1. The outbound bits copy the constant inbound bits, so the far
-    # tiles stay idle. The testbench also checks the latest step at which each cycle may end.
+    # which changes after the full cycle in cycle 3 + 2c alone for cluster c. Steps 4 to 47
+    # write half-words below 200 in random order, and level 16 (steps 48 to 50) reads half-word
+    # 200 and writes half-word 250 first. Steps 49 to 63 write rising half-words above 200, so
+    # the order breaks last at step 49 in every cluster. While level 16 is still to come, the
+    # change bit of half-word 200 lies above the latest write-back and below the level's
+    # first_dst, and from the end of level 1's hold-off only the work-left scan of that cluster
+    # keeps cyc_idle low until level 16 runs, in a cycle in which the other clusters change
+    # nothing but their counters. Every other operand is a half-word that no step writes. The
+    # outbound bits copy the constant inbound bits, so the far tiles stay idle. The testbench
+    # also checks the latest step at which each cycle may end.
     prog = Program("tracker_%d" % (TRACKER_VARIANTS + 3), 1013 + TRACKER_VARIANTS + 3,
-                   steps=ORDER_STEPS, cycles=8, flags=FLAG_IDLE_END | FLAG_END_BY)
+                   steps=ORDER_STEPS, cycles=order_change(m.CLUSTERS - 1) + 2,
+                   flags=FLAG_IDLE_END | FLAG_END_BY)
     prog.read_back_all = False
     rng = prog.rng
     steps = prog.steps
     constants = [h for h in CONSTANTS if h >> 1 != ORDER_RING >> 1]
-    below = rng.sample(range(len(CONSTANTS), ORDER_COPY), ORDER_READER - 2)
-    above = rng.sample([h for h in range(ORDER_COPY + 1, m.HALVES) if h != ORDER_READER_DST],
-                       steps - ORDER_READER)
-    dst = [ORDER_RING] + below[:2] + [ORDER_COPY] + below[2:] + [ORDER_READER_DST] + above
-    prog.allocate(0, dst)
-    for c in range(1, m.CLUSTERS):
-        prog.allocate(c)
+    ring = ORDER_RING
     for c in range(m.CLUSTERS):
+        below = rng.sample(range(len(CONSTANTS), ORDER_COPY), ORDER_READER - 2)
+        above = sorted(rng.sample([h for h in range(ORDER_COPY + 1, m.HALVES)
+                                   if h != ORDER_READER_DST], steps - ORDER_READER))
+        prog.allocate(c, [ring] + below[:2] + [ORDER_COPY] + below[2:] + [ORDER_READER_DST]
+                      + above)
         prog.randomize_net(c)
         prog.levels(c, order_starts())
 
-    # ring counter from 0x0FFF, so that bit 15 rises in cycle 3
-    ring = ORDER_RING
-    prog.net[0][ring] = (prog.net[0][ring] & 0xFFFF0000) | ((1 << (15 - ORDER_CHANGE)) - 1)
-    prog.put(0, 0, [lane(NOT, (ring, 15))] + [lane(BUF, (ring, i - 1)) for i in range(1, 16)])
-    prog.put(0, 3, [lane(BUF if i & 1 else NOT, (ring, 15)) for i in range(16)])
-    for s in range(ORDER_READER, ORDER_READER + 3):
-        side_a, side_b = rng.sample(constants, 2)
-        prog.put(0, s, [lane(sensitive(rng), (ORDER_COPY, i), (side_a, rng.randrange(32)),
-                             (side_b, rng.randrange(32))) for i in range(16)])
-    for s in range(steps + 1):
-        if s not in prog.lanes[0]:
-            prog.put(0, s, random_step(rng, constants))
-    for c in range(1, m.CLUSTERS):
+        # ring counter with 15 - n ones, so that bit 15 rises in cycle n
+        ones = 15 - order_change(c)
+        prog.net[c][ring] = (prog.net[c][ring] & 0xFFFF0000) | ((1 << ones) - 1)
+        prog.put(c, 0, [lane(NOT, (ring, 15))] + [lane(BUF, (ring, i - 1)) for i in range(1, 16)])
+        prog.put(c, 3, [lane(BUF if i & 1 else NOT, (ring, 15)) for i in range(16)])
+        for s in range(ORDER_READER, ORDER_READER + 3):
+            side_a, side_b = rng.sample(constants, 2)
+            prog.put(c, s, [lane(sensitive(rng), (ORDER_COPY, i), (side_a, rng.randrange(32)),
+                                 (side_b, rng.randrange(32))) for i in range(16)])
         for s in range(steps + 1):
-            prog.put(c, s, constant_step(prog))
+            if s not in prog.lanes[c]:
+                prog.put(c, s, random_step(rng, constants))
     for k in range(steps + 1):
         for port in range(64):
             prog.send(k, port, ("in", port))
@@ -1516,25 +1520,28 @@ def check_intent(prog, load, tile, results):
 
 
 def order_intent(prog, results):
-    """Half-word 200 of cluster 0 changes in cycle 3 alone after the full cycle, and level 16
-    runs then and in no other cycle. The other clusters run nothing after the full cycle, and
-    steps 4 to 47 write below 200. Only the destinations of cluster 0 do not increase, so its
-    scan alone counts every set bit. Cycle 3 has no deadline, as the hold-off of level 16 runs
-    past step 63, and every other cycle from 2 on has one."""
+    """Half-word 200 of cluster c changes in cycle 3 + 2c alone after the full cycle, and
+    level 16 of cluster c runs then and in no other cycle, while the other clusters run only
+    their first two levels. Steps 4 to 47 write below 200 and step 49 below step 48, so no
+    cluster's destinations increase and every scan counts every set bit. The cycles in which a
+    half-word 200 changes have no deadline, as the hold-off of level 16 runs past step 63, and
+    every other cycle from 2 on has one."""
     later = range(1, prog.cycles)
-    dst = prog.dst[0]
     start = span_steps(prog, 0, 0) + span_steps(prog, 0, 3)
     reader = span_steps(prog, 0, ORDER_READER)
-    copied = [n for n in later if results[n].changed[3] & 1]
     late = end_deadlines(prog, results)
-    return (all(h < ORDER_COPY for h in dst[4:ORDER_READER]) and dst[3] == ORDER_COPY
-            and [ordered(prog, c) for c in range(m.CLUSTERS)] == [False, True, True, True]
-            and dst[ORDER_READER] == ORDER_READER_DST and copied == [ORDER_CHANGE]
-            and all(ran(results, n, 0) == start + (reader if n == ORDER_CHANGE else [])
-                    for n in later)
-            and all(not ran(results, n, x) for n in later for x in range(1, m.CLUSTERS))
-            and late[ORDER_CHANGE] is None
-            and all(late[n] is not None for n in range(2, prog.cycles) if n != ORDER_CHANGE))
+    changes = [order_change(c) for c in range(m.CLUSTERS)]
+    for c in range(m.CLUSTERS):
+        dst = prog.dst[c]
+        copied = [n for n in later if results[n].changed[3] >> c & 1]
+        if (ordered(prog, c) or dst[3] != ORDER_COPY or dst[ORDER_READER] != ORDER_READER_DST
+                or any(h >= ORDER_COPY for h in dst[4:ORDER_READER])
+                or max(s for s in range(1, len(dst)) if dst[s] <= dst[s - 1]) != ORDER_READER + 1
+                or copied != [order_change(c)]
+                or any(ran(results, n, c) != start + (reader if n == order_change(c) else [])
+                       for n in later)):
+            return False
+    return all((late[n] is None) == (n in changes) for n in range(2, prog.cycles))
 
 
 def tracker_intent(prog, results):
