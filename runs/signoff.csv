@@ -51,18 +51,18 @@ ep_cluster,bench_quiet_moved_restart_gap_cycle4_clocks,8
 ep_cluster,bench_quiet_moved_restart_gap_cycle8_clocks,8
 ep_cluster,bench_quiet_restart_gap_cycle4_clocks,8
 ep_cluster,bench_quiet_restart_gap_cycle8_clocks,8
-ep_cluster,cell_area_um2,3840.3
+ep_cluster,cell_area_um2,3874.04
 ep_cluster,core_area_um2,33412.8
 ep_cluster,die_area_um2,34208
 ep_cluster,excepted_endpoints,0
 ep_cluster,exceptions,4
-ep_cluster,hold_slack_ns,0.010093
+ep_cluster,hold_slack_ns,0.010176
 ep_cluster,period_ns,1.25
-ep_cluster,power_mw,82.4521
-ep_cluster,setup_slack_ns,0.038508
-ep_cluster,synth_cells,29818
-ep_cluster,timed_endpoints,14422
-ep_cluster,wire_length_um,405300
+ep_cluster,power_mw,82.4912
+ep_cluster,setup_slack_ns,0.024254
+ep_cluster,synth_cells,30345
+ep_cluster,timed_endpoints,14466
+ep_cluster,wire_length_um,408843
 ep_exchange,bench_always_cycle1_last_step,31
 ep_exchange,bench_always_cycle2_last_step,31
 ep_exchange,bench_always_cycle3_last_step,31
@@ -122,7 +122,7 @@ ep_exchange,excepted_endpoints,0
 ep_exchange,exceptions,4
 ep_exchange,hold_slack_ns,0.007188
 ep_exchange,period_ns,1.25
-ep_exchange,power_mw,49.4963
+ep_exchange,power_mw,49.4961
 ep_exchange,setup_slack_ns,0.020288
 ep_exchange,synth_cells,32640
 ep_exchange,timed_endpoints,4248
@@ -186,7 +186,7 @@ ep_exchange_revb,excepted_endpoints,0
 ep_exchange_revb,exceptions,4
 ep_exchange_revb,hold_slack_ns,0.007188
 ep_exchange_revb,period_ns,1.25
-ep_exchange_revb,power_mw,49.4963
+ep_exchange_revb,power_mw,49.4961
 ep_exchange_revb,setup_slack_ns,0.007488
 ep_exchange_revb,synth_cells,32640
 ep_exchange_revb,timed_endpoints,4248

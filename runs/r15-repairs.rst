@@ -1,0 +1,138 @@
+r15: three RTL repairs, and every level laid out again
+======================================================
+
+Commit 75c3dab repairs three faults of the RTL that revision A's and revision B's layouts were
+built from. Each is caught by a test of the project's own that fails on the RTL before the
+commit and passes on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause
+     - repair
+     - test, and its result on the earlier RTL
+   * - a cycle ends early before a level whose input changed, with destinations out of order
+     - the work-left scan counted a change bit of ``h`` for level ``l`` only when ``h`` was at or
+       below the latest write-back's destination or at or above ``first_dst`` of ``l``, which
+       separates bits written in this cycle from feedback inputs only where destinations
+       increase
+     - each cluster checks the order of its destinations in every full-evaluation cycle; in an
+       ordered schedule the old rule stands, otherwise every set bit counts and a write-back that
+       finds its bit set restarts the scan
+     - bench program ``tracker_12`` (run ``tracker``): "cyc_idle high at step 40 of cycle 3,
+       while an ungated step has work", half-word 250 of cluster 0 reads ``eaee8e7a`` where a
+       run of every step gives ``eaee7185``
+   * - an eval reset near a fabric edge leaves the AHB request high and hangs the bus
+     - ``eval_up`` asserted asynchronously to ``fabric_clk`` and fed both ``state`` and
+       ``req_q``, and ERR1, ERR2 and IDLE kept ``req_q``
+     - ``eval_up`` from a plain two-flop synchronizer, ``req_q`` high in WAIT only
+     - ``check-slave-split`` (the split placed at the cut edge): "the STEPS read after the eval
+       reset did not complete in 200 fabric clocks, req_q = 1, slave state = WAIT, ep_regs
+       state = WAIT_LOW"
+   * - a reset near a clock edge carries out a cut write with wrong data
+     - both synchronized resets asserted asynchronously and were used synchronously, so a
+       request and its data, or a memory write and its data, could take them in different
+       clocks
+     - ``ep_reset_sync`` without asynchronous clear, so every reset reaches the logic at an edge
+       of its clock
+     - ``check-reset-sync``: "FAIL async: flop u_eval_rst_sync.stage1 ($adff) has asynchronous
+       ARST from pin eval_rst_n" and the same for the other five stages, 12 failures
+
+The synchronous reset assertion brought two hazards of its own to light in the bench's reset
+sweeps, and both are repaired in the same commit. The slave still takes the bus for two fabric
+clocks after ``fabric_rst_n`` falls, when the master no longer drives valid write data, and one
+sweep point read a value that was neither the old nor the written one. A write is now handed
+over three fabric clocks after its data is taken, once such a reset has reached the slave. And
+an eval reset opened ``ep_regs``' response gate and rewrote the response while the fabric side's
+acknowledge still lagged, so a read ended with ERROR before the reset had reached the fabric
+side. The response gate now ignores the reset.
+
+Bench results on commit 75c3dab (``signoff run signoff/ep_tile.toml --only
+lock,design,bench,coverage,mutants -j 4``): design and bench pass (15 of 15 items), coverage
+passes. The runs take 46 s in all, over the 40 s that the tool asks for, since ``tracker_12``
+loads 9,200 words. The reset sweeps answer, one letter a landing clock from -1 (O OKAY, E ERROR,
+- dropped by the reset):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - writes
+     - reads
+   * - eval
+     - ``EEEEEEEEEEOOOOOOO``
+     - ``EEEEEEEOOOOOOOOOO``
+   * - fabric
+     - ``-------------OOOO``
+     - ``---------OOOOOOOO``
+   * - both
+     - ``------------OOOOO``
+     - ``----------OOOOOOO``
+
+Quiet cycles end as before the repair (cycles 3 and 7 of ``quiet`` at steps 18 and 17), since
+their destinations increase. ``tracker_12``'s cycles end at steps 63, 63, 40, 63, 41, 40, 40
+and 40, where the earlier RTL ended them at 63, 40, 40, 41, 40, 40, 40 and 40. Cycle 3, in which
+half-word 200 changes, now runs to its end. Cycle 1 does too, because in a schedule out of order
+every bit that the full-evaluation cycle set counts until its rewrite.
+
+Layout
+------
+
+Every level was built again from an empty build folder at 8 threads: the cluster from the
+repaired RTL, the exchange, whose RTL did not change, from the same inputs as run r9, and
+revision B's exchange by its ECO on the new exchange. The machine ran the cluster and the
+exchange side by side with the bench's mutation check, so the run times are longer than run
+r13's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stages, run time
+     - result
+   * - ``ep_exchange``
+     - synthesis to GDS, route 3,875 s, ECO 5,323 s
+     - whole sign-off with ``--record`` SIGNOFF PASS, 28 groups passing; every layout figure of
+       runs/signoff.csv as in run r9 (setup +20.3 ps, hold +7.2 ps, cell area 3,335.03 um2,
+       wire length 404,113 um), power 49.4961 mW where r9 read 49.4963 mW with the bench's
+       earlier activity
+   * - ``ep_exchange`` revision B
+     - ECO, final and GDS in a few minutes
+     - whole sign-off with ``--record`` SIGNOFF PASS, 29 groups passing, setup +7.5 ps and hold
+       +7.2 ps as in revb2
+   * - ``ep_cluster``
+     - synthesis to GDS, route 4,746 s, ECO 6,056 s
+     - routed with no violation; setup +35.7 ps at SS and hold +5.5 ps at FF after the ECO
+       (flow figures); whole sign-off with ``--record`` SIGNOFF FAIL, 27 groups passing (DRC on 62
+       windows, LVS, equiv, rtl, gatesim, timing with setup +24.3 ps at SS and hold +10.2 ps at
+       FF, IR), mutants 25 of 30 caught against a bar of 26
+   * - ``ep_tile``
+     - synthesis to global route in about 6 minutes, detailed route started
+     - after global route, setup +122.2 ps and hold +35.2 ps at SS, hold +14.0 ps at FF with
+       placement parasitics; 25 nets with overflow left to the detailed router. The scan stitch
+       put chains of 353, 354, 353, 354 and 103 of the top's own flops behind the partitions',
+       the reset synchronizers' six stages among them
+
+The exchange's final DEF could not be compared with run r9's, whose database is not on this
+machine, so its identity rests on the figures above.
+
+The cluster's mutants draw 30 over its own modules, tested through the tile bench at every
+cluster instance. Five survived:
+
+::
+
+   survivor 6 (all): rtl/ep_level_scan.v:113: u_level_seq.u_scan.latest[4] stuck at 0 in '~latest'
+   survivor 10 (all): rtl/ep_clock_gate.v:13: u_load.g_chunk[0].u_chunk_gate.clk inverted at pin CLK of u_load.g_chunk[2].u_chunk_gate.u_icg
+   survivor 19 (all): rtl/ep_level_scan.v:122: u_level_seq.u_scan.above_first[133] inverted in '~ordered | above_first[h]'
+   survivor 22 (all): rtl/ep_change_tracker.v:24: '!rst_n' stuck at 0 in '!rst_n || clear'
+   survivor 26 (all): rtl/ep_level_thermometer.v:15: u_level_seq.u_scan.u_latest_thermometer.value[1] stuck at 0 in 'value[3:0] == DIGIT'
+
+Three of them sit in the ordered rule's thermometers and counted vector, for one half-word or
+one bit of the latest destination that no ordered program makes decide a cycle's end. The miss is
+listed in signoff/pending. It was not worked on further in this run, since the bench then needs a
+program that reaches those bits and the cluster's mutants take about 67 minutes.
+
+Not run in this record: the tile's detailed route was still running, and its ECO, trim, slew,
+final and GDS stages, its sign-off, revision B's tile ECO and sign-off, and every own check that
+reads a tile had not started.
