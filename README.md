@@ -28,9 +28,9 @@ a request and its data, or a memory write and its data, in different clocks
 The cluster of run r15 and the exchange, whose RTL did not change, are routed to GDS, and
 revision B's exchange is rebuilt on the new exchange. The exchange's and revision B's exchange's
 whole runs end in SIGNOFF PASS. The cluster's whole run passes 27 groups and fails the mutants,
-whose draw over the cluster's modules catches 25 of 30 where the bar is 26. The tile has not yet
-been laid out from the new RTL, so revision A's and revision B's tiles are not signed off at this
-RTL. Tile figures below are those of runs r14 and revb5, laid out from the earlier RTL, and they
+whose draw over the cluster's modules catches 25 of 30 where the bar is 26. The tile has been laid
+out from the new RTL only as far as global route, so revision A's and revision B's tiles are not
+signed off at this RTL. Partition figures below come from the runs of r15 at commit 75c3dab. Tile figures below are those of runs r14 and revb5, laid out from the earlier RTL, and they
 describe that layout, not the present RTL. SRAM timing rests on typical-only views, so every
 slack is an estimate.
 
