@@ -114,6 +114,19 @@ r13's.
        put chains of 353, 354, 353, 354 and 103 of the top's own flops behind the partitions',
        the reset synchronizers' six stages among them
 
+The whole sign-off runs end as follows (build/signoff_LEVEL.txt):
+
+::
+
+   SIGNOFF PASS ep_exchange: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ep_exchange_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   FAIL  mutants      1 of 2 items passed, 4021 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   SIGNOFF FAIL ep_cluster (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The cluster's final layout is in runs/r15-cluster-final.png (the level memories stand on the
+south edge, the schedule and net-store macros on the north, the logic in the band between).
+
 The exchange's final DEF could not be compared with run r9's, whose database is not on this
 machine, so its identity rests on the figures above.
 

@@ -14,7 +14,7 @@ The final tile of run r14, laid out from the RTL before commit 75c3dab: clusters
 of it (mirrored), the hub west of the band, the port registers east of it, ring stage 1 and
 stage 2 in the north and south strips, and the ring's 512 bits crossing the partitions on M7
 (pink). Revision B's tile, with the ring exit moved to the east third of the south edge, is in
-runs/revb5-tile-final.png. The final tiles of runs r13, r12 and r11 are in runs/r13-tile-final.png, runs/r12-tile-final.png and runs/r11-tile-final.png, the routed cluster of run r6 is in runs/r6-cluster-route.png, the signed-off exchange of
+runs/revb5-tile-final.png. The routed cluster of run r15, the present RTL's, is in runs/r15-cluster-final.png. The final tiles of runs r13, r12 and r11 are in runs/r13-tile-final.png, runs/r12-tile-final.png and runs/r11-tile-final.png, the routed cluster of run r6 is in runs/r6-cluster-route.png, the signed-off exchange of
 run r9 in runs/r9-exchange-route.png, and the tile of run r9, routed but before its ECO, in
 runs/r9-tile-route.png.
 
