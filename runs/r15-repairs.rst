@@ -124,8 +124,9 @@ The whole sign-off runs end as follows (build/signoff_LEVEL.txt):
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
    SIGNOFF FAIL ep_cluster (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The cluster's final layout is in runs/r15-cluster-final.png (the level memories stand on the
-south edge, the schedule and net-store macros on the north, the logic in the band between).
+The cluster's final layout is in runs/r15-cluster-final.png (the level memories at the
+south-east corner, the other macros along the north and south edges, the logic in the band
+between).
 
 The exchange's final DEF could not be compared with run r9's, whose database is not on this
 machine, so its identity rests on the figures above.
