@@ -63,7 +63,8 @@
       "+test=quiet",
       "+test=holdoff",
       "+test=reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=tracker"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1147,7 +1147,7 @@ def tracker_order():
     # also checks the latest step at which each cycle may end.
     prog = Program("tracker_%d" % (TRACKER_VARIANTS + 3), 1013 + TRACKER_VARIANTS + 3,
                    steps=ORDER_STEPS, cycles=order_change(m.CLUSTERS - 1) + 2,
-                   flags=FLAG_IDLE_END | FLAG_END_BY)
+                   flags=FLAG_IDLE_END | FLAG_END_BY | FLAG_NEXT_PROGRAM)
     prog.read_back_all = False
     rng = prog.rng
     steps = prog.steps
@@ -1181,11 +1181,103 @@ def tracker_order():
     return prog
 
 
+EDGE_STEPS = 39
+EDGE_HOLDOFF = 8
+EDGE_LEVELS = [0, 4, 20, 26]
+EDGE_RESTART = 4
+EDGE_LOW = 5
+EDGE_STALE = 7
+EDGE_FEEDBACK = 31
+EDGE_FEEDBACK_HALF = 133
+EDGE_DESTINATIONS = ([32, 33, 34, 35, 46] + list(range(48, 63)) + list(range(64, 70))
+                     + list(range(128, 142)))
+
+
+def edge_cycle(cluster):
+    """Cycle in which half-words 48 and 133 of cluster change, each cluster in its own."""
+    return 2 + 2 * cluster
+
+
+def tracker_edges(base):
+    # Destinations that increase from step to step, the same in every cluster, so the work-left
+    # scan counts a set bit of h only where h is at or below the latest write-back or at or
+    # above the level's first_dst, and each test sits at an edge of that rule. Level 0 (steps 0
+    # to 3) runs in every cycle, and its hold-off covers the write-backs of steps 4 to 7. Steps
+    # 4, 5, 7 and 31 receive inbound bits. Every operand is a constant but three: level 2
+    # (steps 20 to 25) reads half-word 50, and the final level (steps 26 to 39, first_dst 128)
+    # reads 48 and 133, which its own step 31 writes.
+    # Cycle 2 + 2c changes the received bits of steps 5 and 31 in cluster c alone. The scan
+    # restarted by the change of 48 reaches the final level a few steps later, while the latest
+    # write-back is still in the run 48 to 62, whose destinations all have bit 4 set, and must
+    # count 48 there. The cycle after it changes no inbound bit, and the final level of cluster
+    # c runs on the bit of 133 kept from the cycle before, a feedback input that counts because
+    # 133 is at or above first_dst. The other clusters run level 0 alone, so in both cycles only
+    # the scan keeps cyc_idle low from the end of level 0's hold-off until the final level.
+    # Cycle 10 changes step 7 (half-word 50) in every cluster, and level 2 runs. Cycle 11
+    # changes step 4, and the scan restarted there reads level 2 first, while the latest
+    # write-back is 48 and then 49 (bit 1 clear in both) and the bit of 50 is still set from
+    # cycle 10. Step 7 rewrites 50 before level 2, so the bit must not count, and cycle 11 has a
+    # deadline well before level 2 enters EV. The testbench checks every cycle's deadline.
+    # The lanes and the outbound routing are the last program's with the operand words moved, so
+    # the load rewrites little more than schedule macro 0.
+    prog = Program("tracker_%d" % (TRACKER_VARIANTS + 4), 1013 + TRACKER_VARIANTS + 4,
+                   steps=EDGE_STEPS, cycles=edge_cycle(m.CLUSTERS) + 2,
+                   flags=FLAG_IDLE_END | FLAG_END_BY)
+    prog.read_back_all = False
+    prog.holdoff = EDGE_HOLDOFF
+    steps = prog.steps
+    rng = prog.rng
+    dst = EDGE_DESTINATIONS
+    inputs = {EDGE_LEVELS[2]: [dst[EDGE_STALE] >> 1],
+              EDGE_LEVELS[3]: [dst[EDGE_LOW] >> 1, EDGE_FEEDBACK_HALF >> 1]}
+    receivers = [EDGE_RESTART, EDGE_LOW, EDGE_STALE, EDGE_FEEDBACK]
+    prog.fields = [list(f) for f in base.fields]
+    prog.routed = set(base.routed)
+    for c in range(m.CLUSTERS):
+        prog.allocate(c, dst)
+        prog.net[c] = list(base.net[c])
+        prog.levels(c, EDGE_LEVELS)
+        prog.always[c].add(0)
+        for s in range(steps + 1):
+            lanes = base.lanes[c][s]
+            moved = iter(inputs.get(s, []))
+            word_map = {w: next(moved, w) for w in words_read(lanes)}
+            prog.put(c, s, repoint(lanes, word_map), rcv=s in receivers)
+        for s in receivers:
+            for bit in range(16):
+                prog.receive(c, s, bit, ("in", 16 * c + bit))
+
+        # every moved input read, and nothing else that a step writes
+        for first, last in prog.level_spans(c):
+            wanted = {dst[EDGE_STALE]} if first == EDGE_LEVELS[2] else set()
+            if first == EDGE_LEVELS[3]:
+                wanted = {dst[EDGE_LOW], EDGE_FEEDBACK_HALF}
+            allowed = set(CONSTANTS) | wanted | {h ^ 1 for h in wanted}
+            halves = mask_halves(prog, c, first, last)
+            if not wanted <= halves or not halves <= allowed:
+                raise ValueError("tracker edges: cluster %d level at step %d reads %s"
+                                 % (c, first, sorted(halves - set(CONSTANTS))))
+
+    row = [rng.getrandbits(64) for _ in range(steps + 1)]
+    prog.xin = [list(row), list(row)]
+    for c in range(m.CLUSTERS):
+        for s in (EDGE_LOW, EDGE_FEEDBACK):
+            row[s - 4] ^= rng.randrange(1, 1 << 16) << (16 * c)
+        prog.xin += [list(row), list(row)]
+    for s in (EDGE_STALE, EDGE_RESTART):
+        for c in range(m.CLUSTERS):
+            row[s - 4] ^= rng.randrange(1, 1 << 16) << (16 * c)
+        prog.xin.append(list(row))
+    prog.base = base
+    return prog
+
+
 def tracker():
     programs = [tracker_variant(v) for v in range(TRACKER_VARIANTS)] + [tracker_scan()]
     programs.append(tracker_chain(programs[-1]))
     programs.append(tracker_found(programs[-1]))
     programs.append(tracker_order())
+    programs.append(tracker_edges(programs[-1]))
     return programs
 
 
@@ -1508,6 +1600,8 @@ def check_intent(prog, load, tile, results):
                       for c in range(m.CLUSTERS) for k in range(2) for x in range(m.CLUSTERS)))
     elif name == "tracker_%d" % (TRACKER_VARIANTS + 3):
         ok = order_intent(prog, results)
+    elif name == "tracker_%d" % (TRACKER_VARIANTS + 4):
+        ok = edge_intent(prog, results)
     elif name == "tracker_%d" % TRACKER_VARIANTS:
         ok = all(ran(results, 3 + 2 * i, x) == ([0, 1, 2, 3, 28, 29, 30, 31] if x == c else [])
                  for i, (c, _) in enumerate(prog.scan_events) for x in range(m.CLUSTERS))
@@ -1542,6 +1636,49 @@ def order_intent(prog, results):
                        for n in later)):
             return False
     return all((late[n] is None) == (n in changes) for n in range(2, prog.cycles))
+
+
+def edge_intent(prog, results):
+    """Every cluster's destinations are the same and increase. Steps 5 to 19 write 48 to 62, all
+    with bit 4 set; the restart step is followed by 48 and 49, both with bit 1 clear, and then by
+    50; 133 is a feedback input of the final level. Every cluster runs its final level in cycle
+    1, on the bits of the full cycle, and cluster c in cycles 2 + 2c and 3 + 2c, after changing
+    steps 5 and 31 in the first of them. Cycle 10 changes step 7 and runs level 2 in every
+    cluster, and cycle 11 changes step 4 and runs level 0 alone, with a deadline before level
+    2's first step enters EV. Every other cycle from 2 on runs to the end of a hold-off and has
+    no deadline."""
+    later = range(1, prog.cycles)
+    start = span_steps(prog, 0, EDGE_LEVELS[0])
+    middle = span_steps(prog, 0, EDGE_LEVELS[2])
+    final = span_steps(prog, 0, EDGE_LEVELS[3])
+    stale = edge_cycle(m.CLUSTERS)
+    restart = stale + 1
+    late = end_deadlines(prog, results)
+    dst = EDGE_DESTINATIONS
+    low = dst[EDGE_LOW]
+    if (low & 16 == 0 or any((h ^ low) >> 4 for h in dst[EDGE_LOW:EDGE_LEVELS[2]])
+            or dst[EDGE_RESTART + 1] & 3 or dst[EDGE_RESTART + 2] & 2
+            or EDGE_STALE != EDGE_RESTART + 3 or dst[EDGE_STALE] != dst[EDGE_RESTART + 1] + 2
+            or dst[EDGE_FEEDBACK] != EDGE_FEEDBACK_HALF
+            or dst[EDGE_LEVELS[3]] > EDGE_FEEDBACK_HALF
+            or EDGE_FEEDBACK < EDGE_LEVELS[3]):
+        return False
+    for c in range(m.CLUSTERS):
+        if prog.dst[c] != dst or not ordered(prog, c):
+            return False
+        for n in later:
+            own = n in (1, edge_cycle(c), edge_cycle(c) + 1)
+            expected = start + (final if own else middle if n == stale else [])
+            if ran(results, n, c) != expected:
+                return False
+        changed = {s for s in range(prog.steps + 1)
+                   if results[edge_cycle(c)].changed[s] >> c & 1}
+        if not {EDGE_LOW, EDGE_FEEDBACK} <= changed:
+            return False
+    if (results[stale].changed[EDGE_STALE] != 0xF or results[restart].changed[EDGE_RESTART] != 0xF
+            or late[restart] is None or late[restart] >= EDGE_LEVELS[2] + 3):
+        return False
+    return all((late[n] is None) == (n != restart) for n in range(2, prog.cycles))
 
 
 def tracker_intent(prog, results):
