@@ -1189,12 +1189,13 @@ EDGE_LOW = 5
 EDGE_STALE = 7
 EDGE_FEEDBACK = 31
 EDGE_FEEDBACK_HALF = 133
-EDGE_DESTINATIONS = ([32, 33, 34, 35, 46] + list(range(48, 63)) + list(range(64, 70))
+EDGE_DESTINATIONS = ([32, 33, 34, 35, 46] + list(range(56, 71)) + list(range(72, 78))
                      + list(range(128, 142)))
+EDGE_HIGH_RUN = 8
 
 
 def edge_cycle(cluster):
-    """Cycle in which half-words 48 and 133 of cluster change, each cluster in its own."""
+    """Cycle in which half-words 56 and 133 of cluster change, each cluster in its own."""
     return 2 + 2 * cluster
 
 
@@ -1204,20 +1205,21 @@ def tracker_edges(base):
     # above the level's first_dst, and each test sits at an edge of that rule. Level 0 (steps 0
     # to 3) runs in every cycle, and its hold-off covers the write-backs of steps 4 to 7. Steps
     # 4, 5, 7 and 31 receive inbound bits. Every operand is a constant but three: level 2
-    # (steps 20 to 25) reads half-word 50, and the final level (steps 26 to 39, first_dst 128)
-    # reads 48 and 133, which its own step 31 writes.
+    # (steps 20 to 25) reads half-word 58, and the final level (steps 26 to 39, first_dst 128)
+    # reads 56 and 133, which its own step 31 writes.
     # Cycle 2 + 2c changes the received bits of steps 5 and 31 in cluster c alone. The scan
-    # restarted by the change of 48 reaches the final level a few steps later, while the latest
-    # write-back is still in the run 48 to 62, whose destinations all have bit 4 set, and must
-    # count 48 there. The cycle after it changes no inbound bit, and the final level of cluster
+    # restarted by the change of 56 reaches the final level a few steps later, while the latest
+    # write-back is still in the run 56 to 63, whose destinations all have bit 4 set, and must
+    # count 56 there. The cycle after it changes no inbound bit, and the final level of cluster
     # c runs on the bit of 133 kept from the cycle before, a feedback input that counts because
     # 133 is at or above first_dst. The other clusters run level 0 alone, so in both cycles only
     # the scan keeps cyc_idle low from the end of level 0's hold-off until the final level.
-    # Cycle 10 changes step 7 (half-word 50) in every cluster, and level 2 runs. Cycle 11
+    # Cycle 10 changes step 7 (half-word 58) in every cluster, and level 2 runs. Cycle 11
     # changes step 4, and the scan restarted there reads level 2 first, while the latest
-    # write-back is 48 and then 49 (bit 1 clear in both) and the bit of 50 is still set from
-    # cycle 10. Step 7 rewrites 50 before level 2, so the bit must not count, and cycle 11 has a
-    # deadline well before level 2 enters EV. The testbench checks every cycle's deadline.
+    # write-back is 56 and then 57 and the bit of 58 is still set from cycle 10. Both have bit 1
+    # clear, and 56 ends in the low digit 8, whose thermometer row differs from its neighbour's
+    # in bit 1 alone. Step 7 rewrites 58 before level 2, so the bit must not count, and cycle 11
+    # has a deadline well before level 2 enters EV. The testbench checks every cycle's deadline.
     # The lanes and the outbound routing are the last program's with the operand words moved, so
     # the load rewrites little more than schedule macro 0.
     prog = Program("tracker_%d" % (TRACKER_VARIANTS + 4), 1013 + TRACKER_VARIANTS + 4,
@@ -1639,9 +1641,9 @@ def order_intent(prog, results):
 
 
 def edge_intent(prog, results):
-    """Every cluster's destinations are the same and increase. Steps 5 to 19 write 48 to 62, all
-    with bit 4 set; the restart step is followed by 48 and 49, both with bit 1 clear, and then by
-    50; 133 is a feedback input of the final level. Every cluster runs its final level in cycle
+    """Every cluster's destinations are the same and increase. Steps 5 to 12 write 56 to 63, all
+    with bit 4 set; the restart step is followed by 56 (low digit 8) and 57, both with bit 1
+    clear, and then by 58; 133 is a feedback input of the final level. Every cluster runs its final level in cycle
     1, on the bits of the full cycle, and cluster c in cycles 2 + 2c and 3 + 2c, after changing
     steps 5 and 31 in the first of them. Cycle 10 changes step 7 and runs level 2 in every
     cluster, and cycle 11 changes step 4 and runs level 0 alone, with a deadline before level
@@ -1656,8 +1658,8 @@ def edge_intent(prog, results):
     late = end_deadlines(prog, results)
     dst = EDGE_DESTINATIONS
     low = dst[EDGE_LOW]
-    if (low & 16 == 0 or any((h ^ low) >> 4 for h in dst[EDGE_LOW:EDGE_LEVELS[2]])
-            or dst[EDGE_RESTART + 1] & 3 or dst[EDGE_RESTART + 2] & 2
+    if (low & 16 == 0 or any((h ^ low) >> 4 for h in dst[EDGE_LOW:EDGE_LOW + EDGE_HIGH_RUN])
+            or dst[EDGE_RESTART + 1] & 15 != 8 or dst[EDGE_RESTART + 2] & 2
             or EDGE_STALE != EDGE_RESTART + 3 or dst[EDGE_STALE] != dst[EDGE_RESTART + 1] + 2
             or dst[EDGE_FEEDBACK] != EDGE_FEEDBACK_HALF
             or dst[EDGE_LEVELS[3]] > EDGE_FEEDBACK_HALF
