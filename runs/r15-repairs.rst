@@ -150,3 +150,58 @@ program that reaches those bits and the cluster's mutants take about 67 minutes.
 Not run in this record: the tile's detailed route was still running, and its ECO, trim, slew,
 final and GDS stages, its sign-off, revision B's tile ECO and sign-off, and every own check that
 reads a tile had not started.
+
+Cluster mutants, second look
+----------------------------
+
+The cluster's sign-off bench listed ten runs and had left out ``+test=tracker``, so none of the
+tracker programs ran in its mutation test, and the three thermometer survivors above were not a
+gap of the ordered programs alone. Survivor 6 is caught by ``tracker_9`` once the run is in. The
+cluster's bench now runs the tracker programs (commit a2bb1ff), and a new program,
+``tracker_13``, keeps destinations in order and puts each edge of the ordered rule in front of a
+quiet stretch whose end the bench checks: a latest write-back with bit 4 set, one in the low
+digit 8 just below a stale bit, and a feedback input at half-word 133.
+
+The drawn thermometer mutant forces bit 1 in one comparison only (the netlist compares
+``{value[3:2], value[1], value[0]}`` with 5), so it counts extra half-words only when the latest
+destination ends in the low digit 8. The first form of ``tracker_13`` used 48, 49 and 50 and
+missed it; the restart case now runs at 56, 57 and 58 (commit 1a2caaa). Four bench faults under
+tests/cases/bench_faults/tracker are caught by the ``tracker`` run, with these lines:
+
+::
+
+   scan_latest_bit4_low     cyc_idle high at step 25 of cycle 27, while an ungated step has work
+   scan_first133_inverted   cycle 3 ended at step 20 before its last active step 39
+   scan_latest_digit_bit1   cycle 11 ended at step 30, after step 21, by which its work is over
+   scan_latest_digit8       cycle 11 ended at step 30, after step 21, by which its work is over
+
+The cluster's whole sign-off was run twice more on the r15 layout, unchanged. At commit a2bb1ff
+it caught 27 of 30, which meets the bar, and failed only because the pending row was still
+listed; with the row removed, at commit 1a2caaa, it ends:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 3010 s
+   SIGNOFF PASS ep_cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutants caught 28 of 30 in the first draw and 14 of 20 in the control draw (one more shown
+equivalent by the tool). Every other figure is that of the first run: setup +24.3 ps at SS, hold
++10.2 ps at FF, 82.49 mW, DRC on 72 of 360 windows. The bench's runs now take 51 s in all, over
+the 40 s that the tool asks for. The survivors left are 10 and 22 in the first draw, and
+91, 92, 95, 102, 108 and 109 in the control draw:
+
+::
+
+   survivor 91 (control): rtl/ep_clock_gate.v:11: u_core.u_ev_gate.enable stuck at 1 in 'enable | ~rst_n'
+   survivor 92 (control): rtl/ep_level_decoder.v:22: u_level_seq.u_tracker.u_decoder.high_hot[3] stuck at 1 in 'high_hot[h / 16] & low_hot[h % 16]'
+   survivor 95 (control): rtl/ep_level_scan.v:85: u_level_seq.u_scan.checking inverted
+   survivor 102 (control): rtl/ep_level_seq.v:91: rd_valid stuck at 1 in 'rd_valid & ~outside'
+   survivor 108 (control): rtl/ep_level_seq.v:118: 'level_ends && level_final' stuck at 0 in 'outside <= 1'b1;'
+   survivor 109 (control): rtl/ep_load_unit.v:223: the value after 'sts_rvalid <= 1'b0;' stuck at 1
+
+Survivor 10 puts chunk 2's staging gate on the inverted clock, so the chunk takes the same write
+data half a clock early; a memory write reads the staged data at least about seven clocks after
+the request, so only timing could show it. Survivor 22 drops the tracker's reset, and the
+full-evaluation cycle that follows every reset clears the tracker at step 0, before anything
+reads it. Both are judged from the RTL, not proved. The six control survivors have not been
+worked on in this record.

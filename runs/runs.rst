@@ -395,7 +395,8 @@ Hold is read at the fast corner with ideal clocks before the clock tree, so it i
    * - r15-cluster
      - 75c3dab (repaired RTL), from an empty build folder
      - ep_cluster
-     - ECO, final extraction (whole sign-off, SIGNOFF FAIL on mutants)
+     - ECO, final extraction (whole sign-off SIGNOFF FAIL on mutants with the bench of 75c3dab,
+       SIGNOFF PASS with that of 1a2caaa)
      - +24.3
      - 0
      - +10.2

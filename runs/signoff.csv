@@ -6,6 +6,7 @@ ep_cluster,bench_endreq_restart_gap_cycle2_clocks,8
 ep_cluster,bench_endreq_restart_gap_cycle4_clocks,8
 ep_cluster,bench_exchange_dependency_clocks,5
 ep_cluster,bench_first_step_latency_clocks,5
+ep_cluster,bench_halted_rise_clocks,11
 ep_cluster,bench_holdoff_cycle1_last_step,31
 ep_cluster,bench_holdoff_cycle2_last_step,17
 ep_cluster,bench_holdoff_cycle3_last_step,12

@@ -26,11 +26,11 @@ an eval reset that could leave the AHB request high and hang the bus, and resets
 a request and its data, or a memory write and its data, in different clocks
 (runs/r15-repairs.rst). Every level is therefore being laid out again from that RTL, as run r15.
 The cluster of run r15 and the exchange, whose RTL did not change, are routed to GDS, and
-revision B's exchange is rebuilt on the new exchange. The exchange's and revision B's exchange's
-whole runs end in SIGNOFF PASS. The cluster's whole run passes 27 groups and fails the mutants,
-whose draw over the cluster's modules catches 25 of 30 where the bar is 26. The tile has been laid
-out from the new RTL only as far as global route, so revision A's and revision B's tiles are not
-signed off at this RTL. Partition figures below come from the runs of r15 at commit 75c3dab. Tile figures below are those of runs r14 and revb5, laid out from the earlier RTL, and they
+revision B's exchange is rebuilt on the new exchange. The cluster's, the exchange's and revision B's exchange's
+whole runs end in SIGNOFF PASS, the cluster's with the bench of commit 1a2caaa, which runs the
+tracker programs at the cluster too. The tile has been laid out from the new RTL through
+detailed route and into its ECO, so revision A's and revision B's tiles are not signed off at
+this RTL. Partition figures below come from the layout runs of r15 at commit 75c3dab. Tile figures below are those of runs r14 and revb5, laid out from the earlier RTL, and they
 describe that layout, not the present RTL. SRAM timing rests on typical-only views, so every
 slack is an estimate.
 
@@ -47,7 +47,7 @@ slack is an estimate.
 | outline, channels, south strip | 1.2 x width, at most 12 um, at least 20 um | 414.2 x 496.3 um, widest plain channel 12.024 um (one site of 0.054 um allowed), south strip 20.25 um | r4 |
 | scan | full scan but the reset synchronizers | every flop now on a chain, the synchronizers' six included; scan shift passed on r14 (chains of 3,120, 3,125, 3,120, 3,125 and 97 stages with all 1,024 ring flops, the synchronizers off the chains); the tile of r15 stitches chains of 353, 354, 353, 354 and 103 of its own flops at placement | r14, r15 |
 | ring | exactly two flop stages, spans on M7 | 512 of 512 bits pass exactly two stages, and every span is within 20.8 um below M7 (six failed in r12, four in r11) | r14 |
-| mutants | 26 of 30 and 14 of 20 | tile: the bench catches 29 of 30 and 17 of 20 at commit 75c3dab, two survivors shown equivalent (runs/m2-survivors.rst) and two given tests at commit 5f12cfc (runs/r15-repairs.rst); exchange: pass in its whole run; cluster: 25 of 30 and the control bar met in its whole run, one short of the first bar | commit 75c3dab, r15 |
+| mutants | 26 of 30 and 14 of 20 | tile: the bench catches 29 of 30 and 17 of 20 at commit 75c3dab, two survivors shown equivalent (runs/m2-survivors.rst) and two given tests at commit 5f12cfc (runs/r15-repairs.rst); exchange: pass in its whole run; cluster: 28 of 30 and 14 of 20 in its whole run | commit 75c3dab, r15 (cluster with the bench of 1a2caaa) |
 | coverage | 90% of lines and branches | 98.9% and 98.1% | commit 75c3dab |
 | skew, insertion | at most 100 ps, 595 ps | flat eval_clk passes in all four sessions: skew 88.8 ps and insertion 502.9 to 591.7 ps at SS, skew 81.9 ps at FF | r14 |
 | static IR drop | 3% per rail | partitions pass their 1%; tile 0.630% (VDD) and 0.700% (VSS) with the partitions' current spread, 1.496% and 1.606% summed with the cluster's; sign-off's point loads give 3.286% and 3.505% (tool row, signoff 1.6d) | r14 |
@@ -91,22 +91,21 @@ Closed at the present RTL (commit 75c3dab, with the tests of commit 5f12cfc):
   equal to run r9's (setup +20.3 ps, hold +7.2 ps, cell area 3,335.03 um2, wire length
   404,113 um); only the power moved, from 49.4963 to 49.4961 mW, with the bench's activity.
   Revision B's exchange, its ECO run again on it, ends in SIGNOFF PASS with revb2's figures;
+- the cluster of run r15 (routed to GDS, setup +24.3 ps at SS and hold +10.2 ps at FF in
+  sign-off, cell area 3,874.04 um2, power 82.49 mW). Its whole run with `--record` ends in
+  SIGNOFF PASS with the bench of commit 1a2caaa, the mutants catching 28 of 30 and 14 of 20. The
+  cluster's bench had left out the tracker run, which now runs, and the new program
+  `tracker_13` reaches the ordered rule's edges that three earlier survivors sat on
+  (runs/r15-repairs.rst);
 
 Open (signoff/pending lists each miss with its figure and cause):
-- the cluster of run r15 (routed to GDS, setup +24.3 ps at SS and hold +10.2 ps at FF in
-  sign-off, cell area 3,874.04 um2, power 82.49 mW). Its whole run with `--record` passes 27
-  groups, DRC, LVS, equivalence, gatesim, timing and IR among them, and ends in SIGNOFF FAIL on
-  the mutants: the bench catches 25 of the 30 drawn over the cluster's modules, one short of the
-  bar. Three survivors are bits of the ordered rule's thermometers and counted vector for
-  half-words and destinations that no ordered bench program reaches (``above_first[133]``,
-  ``latest[4]`` and the latest thermometer's low digit bit 1), one puts a staging chunk's gate on
-  the inverted clock, and one drops the tracker's reset, which the full-evaluation cycle's clear
-  covers. The miss is listed in signoff/pending, and the bench needs a program that reaches those
-  bits;
-- the tile of run r15. It has been laid out from the present RTL through global route (setup
-  +122.2 ps and hold +35.2 ps at SS with placement parasitics, hold +14.0 ps at FF) and was in
-  detailed routing when this was written. Its ECO, trim, slew, final, GDS and sign-off have not
-  run, nor revision B's tile ECO on it, so neither tile is signed off at the present RTL, and
+- the cluster's remaining mutant survivors: two in the first draw (a staging chunk's gate on the
+  inverted clock, and the tracker's reset, which the full-evaluation cycle's clear covers, both
+  judged from the RTL and not proved) and six in the control draw, not yet analysed;
+- the tile of run r15. It has been laid out from the present RTL through detailed route (no
+  violation left by the router) and into its ECO, whose first two rounds read setup +66.0 ps at
+  SS and hold +26.1 ps at FF (flow figures on the extracted rounds). Its trim, slew, final, GDS
+  and sign-off have not run, nor revision B's tile ECO on it, so neither tile is signed off at the present RTL, and
   the own checks that read a tile (scan shift, ring, flat timing and clock, IR, revision B's
   change count and ring exit) have not run on it. Hand-off views at the present RTL exist only
   for the partitions;
@@ -119,8 +118,8 @@ Open (signoff/pending lists each miss with its figure and cause):
   the partitions' own ECO script places a load slew buffer from the driver cell's origin (both
   partitions pass sign-off with it); synthesis writes the checkout's absolute path into each
   netlist's source attributes, so a stage after synthesis keeps its key only in the checkout that
-  synthesized it; the bench's runs take 45 s together, over the 40 s that the sign-off tool asks
-  for, mostly the order case's load of 9,200 words; the order case's end deadlines are about
+  synthesized it; the bench's runs took 45 s together at the tile before `tracker_13` and take 51 s at the cluster, over
+  the 40 s that the sign-off tool asks for, mostly the order case's load of 9,200 words; the order case's end deadlines are about
   11 steps looser than the design, so its faults are caught by the active-step checks; the
   bench's master starts a transfer at the third fabric edge after a fabric reset is released,
   where the interface promises the fourth; the reset structure check reads the RTL, not the
