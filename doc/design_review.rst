@@ -64,7 +64,9 @@ covers the finding.
      - ``quiet``: quiet cycles after an active one end early; ``tracker_12``: with destinations
        out of order, a level whose input an earlier step wrote still runs; ``tracker_13``: in
        order, at the rule's edges (a latest destination with bit 4 set, one in the low digit 8
-       just below a stale bit, and a feedback input at half-word 133)
+       just below a stale bit, and a feedback input at half-word 133); ``tracker_14``: the
+       first cycle after a full one, and write-backs of every low digit beside a gated level
+       that reads the high digit 3
    * - R6
      - The kit's 256x128 model ORs each write into an array that starts unknown, so a loaded
        schedule reads X in every zero bit and a reload ORs into the old one.

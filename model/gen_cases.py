@@ -1224,7 +1224,7 @@ def tracker_edges(base):
     # the load rewrites little more than schedule macro 0.
     prog = Program("tracker_%d" % (TRACKER_VARIANTS + 4), 1013 + TRACKER_VARIANTS + 4,
                    steps=EDGE_STEPS, cycles=edge_cycle(m.CLUSTERS) + 2,
-                   flags=FLAG_IDLE_END | FLAG_END_BY)
+                   flags=FLAG_IDLE_END | FLAG_END_BY | FLAG_NEXT_PROGRAM)
     prog.read_back_all = False
     prog.holdoff = EDGE_HOLDOFF
     steps = prog.steps
@@ -1274,12 +1274,104 @@ def tracker_edges(base):
     return prog
 
 
+DIGIT_RECEIVER = 4
+DIGIT_LEVELS = [0, 4, 8, 25, 29]
+DIGIT_HIGH = 3
+DIGIT_DESTINATIONS = [32, 33, 34, 35, 38, 40, 42, 44] + list(range(64, 85)) + list(range(128, 139))
+
+
+def pair_fronts(lanes):
+    """A word of each operand pair, never two of one pair, so that moving them to a word that the
+    step does not read leaves every select as it is."""
+    pairs = [[], []]
+    for _, refs in lanes:
+        for j, ref in enumerate(refs):
+            if ref is not None and ref[0] >> 1 not in pairs[j >> 1]:
+                pairs[j >> 1].append(ref[0] >> 1)
+    fronts = {pairs[0][0]} if pairs[0] else set()
+    if pairs[1] and not fronts & set(pairs[1]) and pairs[1][0] not in pairs[0]:
+        fronts.add(pairs[1][0])
+    return fronts
+
+
+def tracker_digits(base):
+    # Destinations that increase from step to step, the same in every cluster, and none with the
+    # high digit 3. Level 0 (steps 0 to 3) runs in every cycle. Level 2 (steps 8 to 24) reads
+    # half-word 38, which receiver step 4 writes, and constants, and its steps 8 to 23 write
+    # half-words 64 to 79, one for each low digit. Level 3 (steps 25 to 28) reads the sixteen
+    # half-words 48 to 63, which no step writes, so it runs in the full-evaluation cycle alone, and
+    # the final level (steps 29 to 39) reads half-word 84, the destination of step 28.
+    # Cycle 1 changes nothing. The bit of 84 left from the full cycle lies above the latest
+    # write-back and below the final level's first_dst until step 28 rewrites it, so the scan must
+    # not count it, although it takes the order from the full cycle only at step 0 of this cycle.
+    # Cycle 1 has a deadline well before the final level.
+    # Cycle 2 changes the received bits of step 4, level 2 runs and every one of its steps 8 to 23
+    # changes its half-word, and level 3 must stay gated: a write-back sets the change bit of its
+    # own half-word and of no other with the same low digit. Step 24 sits in between, so that
+    # step 23 has reached write-back, and its change the tracker's decoder, when the gate of
+    # level 3 is taken.
+    # The lanes and the outbound routing are the last program's with the operand words moved.
+    prog = Program("tracker_%d" % (TRACKER_VARIANTS + 5), 1013 + TRACKER_VARIANTS + 5,
+                   steps=EDGE_STEPS, cycles=3, flags=FLAG_IDLE_END | FLAG_END_BY)
+    prog.read_back_all = False
+    prog.holdoff = EDGE_HOLDOFF
+    steps = prog.steps
+    rng = prog.rng
+    dst = DIGIT_DESTINATIONS
+    receiver = dst[DIGIT_RECEIVER] >> 1
+    high = [h >> 1 for h in range(16 * DIGIT_HIGH, 16 * DIGIT_HIGH + 16, 2)]
+    final = DIGIT_LEVELS[4]
+    prog.fields = [list(f) for f in base.fields]
+    prog.routed = set(base.routed)
+    for c in range(m.CLUSTERS):
+        prog.allocate(c, dst)
+        prog.net[c] = list(base.net[c])
+        prog.levels(c, DIGIT_LEVELS)
+        prog.always[c].add(0)
+        spread = iter(high * 4)
+        for s in range(steps + 1):
+            lanes = base.lanes[c][s]
+            words = words_read(lanes)
+            if DIGIT_LEVELS[2] <= s < DIGIT_LEVELS[3]:
+                fronts = pair_fronts(lanes)
+                word_map = {w: receiver if w in fronts else w for w in words}
+            elif DIGIT_LEVELS[3] <= s < final:
+                word_map = {w: next(spread) for w in words}
+            elif s == final:
+                moved = iter([dst[final - 1] >> 1])
+                word_map = {w: next(moved, w) for w in words}
+            else:
+                word_map = {w: w for w in words}
+            prog.put(c, s, repoint(lanes, word_map), rcv=s in base.rcv[c])
+
+        # each level reads what it should, and nothing else that a step writes
+        wanted = {DIGIT_LEVELS[2]: {dst[DIGIT_RECEIVER]},
+                  DIGIT_LEVELS[3]: set(range(16 * DIGIT_HIGH, 16 * DIGIT_HIGH + 16)),
+                  final: {dst[final - 1]}}
+        for first, last in prog.level_spans(c):
+            halves = mask_halves(prog, c, first, last)
+            need = wanted.get(first, set())
+            written = halves & set(dst)
+            if not need <= halves or not written <= need:
+                raise ValueError("tracker digits: cluster %d level at step %d reads %s"
+                                 % (c, first, sorted(written)))
+
+    row = [rng.getrandbits(64) for _ in range(steps + 1)]
+    prog.xin = [list(row), list(row)]
+    for c in range(m.CLUSTERS):
+        row[DIGIT_RECEIVER - 4] ^= 0xFFFF << (16 * c)
+    prog.xin.append(list(row))
+    prog.base = base
+    return prog
+
+
 def tracker():
     programs = [tracker_variant(v) for v in range(TRACKER_VARIANTS)] + [tracker_scan()]
     programs.append(tracker_chain(programs[-1]))
     programs.append(tracker_found(programs[-1]))
     programs.append(tracker_order())
     programs.append(tracker_edges(programs[-1]))
+    programs.append(tracker_digits(programs[-1]))
     return programs
 
 
@@ -1604,6 +1696,8 @@ def check_intent(prog, load, tile, results):
         ok = order_intent(prog, results)
     elif name == "tracker_%d" % (TRACKER_VARIANTS + 4):
         ok = edge_intent(prog, results)
+    elif name == "tracker_%d" % (TRACKER_VARIANTS + 5):
+        ok = digit_intent(prog, results)
     elif name == "tracker_%d" % TRACKER_VARIANTS:
         ok = all(ran(results, 3 + 2 * i, x) == ([0, 1, 2, 3, 28, 29, 30, 31] if x == c else [])
                  for i, (c, _) in enumerate(prog.scan_events) for x in range(m.CLUSTERS))
@@ -1681,6 +1775,34 @@ def edge_intent(prog, results):
             or late[restart] is None or late[restart] >= EDGE_LEVELS[2] + 3):
         return False
     return all((late[n] is None) == (n != restart) for n in range(2, prog.cycles))
+
+
+def digit_intent(prog, results):
+    """Every cluster's destinations are the same and increase, none has the high digit 3, and
+    steps 8 to 23 write one half-word of each low digit, the last of them two steps before level
+    3. The full cycle changes the destination of step 28, which the final level reads. Cycle 1
+    runs level 0 alone and has a deadline before the final level. Cycle 2 runs levels 0 and 2,
+    and each of steps 8 to 23 changes its half-word."""
+    dst = DIGIT_DESTINATIONS
+    digits = range(DIGIT_LEVELS[2], DIGIT_LEVELS[2] + 16)
+    level = span_steps(prog, 0, DIGIT_LEVELS[2])
+    final = DIGIT_LEVELS[4]
+    late = end_deadlines(prog, results)
+    if (any(h >> 4 == DIGIT_HIGH for h in dst) or {dst[s] & 15 for s in digits} != set(range(16))
+            or digits[-1] > DIGIT_LEVELS[3] - 2 or digits[-1] > level[-1]):
+        return False
+    for c in range(m.CLUSTERS):
+        if prog.dst[c] != dst or not ordered(prog, c):
+            return False
+        if not results[0].changed[final - 1] >> c & 1:
+            return False
+        if ran(results, 1, c) != span_steps(prog, c, 0):
+            return False
+        if ran(results, 2, c) != span_steps(prog, c, 0) + level:
+            return False
+        if not all(results[2].changed[s] >> c & 1 for s in digits):
+            return False
+    return late[1] is not None and late[1] < final
 
 
 def tracker_intent(prog, results):
