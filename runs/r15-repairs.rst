@@ -199,9 +199,40 @@ the 40 s that the tool asks for. The survivors left are 10 and 22 in the first d
    survivor 108 (control): rtl/ep_level_seq.v:118: 'level_ends && level_final' stuck at 0 in 'outside <= 1'b1;'
    survivor 109 (control): rtl/ep_load_unit.v:223: the value after 'sts_rvalid <= 1'b0;' stuck at 1
 
-Survivor 10 puts chunk 2's staging gate on the inverted clock, so the chunk takes the same write
-data half a clock early; a memory write reads the staged data at least about seven clocks after
-the request, so only timing could show it. Survivor 22 drops the tracker's reset, and the
-full-evaluation cycle that follows every reset clears the tracker at step 0, before anything
-reads it. Both are judged from the RTL, not proved. The six control survivors have not been
-worked on in this record.
+Two of them can be reached, and ``tracker_14`` (commit d23d4a5) now does. Survivor 95 reads
+``checking`` inverted, so the first cycle after a full one keeps the full cycle's unordered rule
+and counts a stale bit; ``tracker_14`` gives that cycle an end deadline while such a bit lies
+below the final level's ``first_dst``. Survivor 92 turns on one row of the tracker decoder's high
+digit 3, so a write-back of the same low digit also marks a half-word from 48 to 63; in
+``tracker_14`` every low digit is written beside a gated level that reads those sixteen
+half-words. Both bench faults are caught by the ``tracker`` run, the decoder's at each of the
+sixteen rows in every cluster:
+
+::
+
+   scan_checking_inverted   cycle 1 ended at step 37, after step 21, by which its work is over
+   tracker_decoder_half63   EVALS:  read 00014 = 00001080, expected 00001040 (mask ffffffff)
+
+The other six are judged equivalent from the RTL. They were not proved, and a bench build with
+all six switched on at run time, each in all four clusters, passed every run of the bench.
+
+- 10 puts chunk 2's staging gate on the inverted clock. The chunk takes the same write data at
+  the falling edge inside the clock of the request, and the memory write reads the staged data
+  two clocks after the last chunk's request, while ``ep_regs`` spaces requests at least eight
+  clocks apart.
+- 22 drops the tracker's reset. Every eval reset sets ``full_q``, so the first step issued after
+  it is step 0 of a full-evaluation cycle, whose clear empties the tracker before ``rd_valid``,
+  ``wb_valid`` or the scan's ``inflight`` can read it.
+- 91 keeps the EV stage's clock gate open. Every reader of the EV registers is qualified by
+  ``ev_valid``, the registered gate enable, so a register is read only after a clock in which
+  both forms loaded it.
+- 102 forces ``rd_valid`` in ``rd_in_level``. It differs only in the clocks after a restart's
+  level 0 read and in the drain after an early end; the load at step 0 of the next cycle sets the
+  level registers, ``fresh`` and ``outside`` again before step 0 reaches RD, and ``sts_work`` is
+  not read in a drain.
+- 108 never sets ``outside`` after the final level. The final level must end at STEPS (the
+  model's rule check enforces it), and a chained cycle reloads in the clock of the final step's
+  end, so ``outside`` differs only after a last cycle, while nothing reads it.
+- 109 makes ``sts_rvalid`` reset to 1. It is 1 only until the first edge after the reset's
+  release, while ``ep_regs``, on the same synchronized reset, is in its wait state and does not
+  sample it.

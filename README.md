@@ -99,9 +99,9 @@ Closed at the present RTL (commit 75c3dab, with the tests of commit 5f12cfc):
   (runs/r15-repairs.rst);
 
 Open (signoff/pending lists each miss with its figure and cause):
-- the cluster's remaining mutant survivors: two in the first draw (a staging chunk's gate on the
-  inverted clock, and the tracker's reset, which the full-evaluation cycle's clear covers, both
-  judged from the RTL and not proved) and six in the control draw, not yet analysed;
+- the cluster's mutant survivors of the signed-off run: `tracker_14` (commit d23d4a5) now
+  reaches two of the control draw's, and the other six are judged equivalent from the RTL and
+  not proved (runs/r15-repairs.rst);
 - the tile of run r15. It has been laid out from the present RTL through detailed route (no
   violation left by the router) and into its ECO, whose first two rounds read setup +66.0 ps at
   SS and hold +26.1 ps at FF (flow figures on the extracted rounds). Its trim, slew, final, GDS
