@@ -1277,7 +1277,8 @@ def tracker_edges(base):
 DIGIT_RECEIVER = 4
 DIGIT_LEVELS = [0, 4, 8, 25, 29]
 DIGIT_HIGH = 3
-DIGIT_DESTINATIONS = [32, 33, 34, 35, 38, 40, 42, 44] + list(range(64, 85)) + list(range(128, 139))
+DIGIT_STEPS = 38
+DIGIT_DESTINATIONS = [32, 33, 34, 35, 38, 40, 42, 44] + list(range(64, 85)) + list(range(128, 138))
 
 
 def pair_fronts(lanes):
@@ -1300,7 +1301,7 @@ def tracker_digits(base):
     # half-word 38, which receiver step 4 writes, and constants, and its steps 8 to 23 write
     # half-words 64 to 79, one for each low digit. Level 3 (steps 25 to 28) reads the sixteen
     # half-words 48 to 63, which no step writes, so it runs in the full-evaluation cycle alone, and
-    # the final level (steps 29 to 39) reads half-word 84, the destination of step 28.
+    # the final level (steps 29 to 38) reads half-word 84, the destination of step 28.
     # Cycle 1 changes nothing. The bit of 84 left from the full cycle lies above the latest
     # write-back and below the final level's first_dst until step 28 rewrites it, so the scan must
     # not count it, although it takes the order from the full cycle only at step 0 of this cycle.
@@ -1310,9 +1311,11 @@ def tracker_digits(base):
     # own half-word and of no other with the same low digit. Step 24 sits in between, so that
     # step 23 has reached write-back, and its change the tracker's decoder, when the gate of
     # level 3 is taken.
+    # STEPS is even, so that chained cycles are an odd number of clocks apart and a register
+    # that the order check only loads at step 0 cannot come back to its value by toggling.
     # The lanes and the outbound routing are the last program's with the operand words moved.
     prog = Program("tracker_%d" % (TRACKER_VARIANTS + 5), 1013 + TRACKER_VARIANTS + 5,
-                   steps=EDGE_STEPS, cycles=3, flags=FLAG_IDLE_END | FLAG_END_BY)
+                   steps=DIGIT_STEPS, cycles=3, flags=FLAG_IDLE_END | FLAG_END_BY)
     prog.read_back_all = False
     prog.holdoff = EDGE_HOLDOFF
     steps = prog.steps

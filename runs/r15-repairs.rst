@@ -199,7 +199,7 @@ the 40 s that the tool asks for. The survivors left are 10 and 22 in the first d
    survivor 108 (control): rtl/ep_level_seq.v:118: 'level_ends && level_final' stuck at 0 in 'outside <= 1'b1;'
    survivor 109 (control): rtl/ep_load_unit.v:223: the value after 'sts_rvalid <= 1'b0;' stuck at 1
 
-Two of them can be reached, and ``tracker_14`` (commit d23d4a5) now does. Survivor 95 reads
+Two of them can be reached, and ``tracker_14`` (commit d23d4a5, STEPS even from the commit after it) now does. Survivor 95 reads
 ``checking`` inverted, so the first cycle after a full one keeps the full cycle's unordered rule
 and counts a stale bit; ``tracker_14`` gives that cycle an end deadline while such a bit lies
 below the final level's ``first_dst``. Survivor 92 turns on one row of the tracker decoder's high
@@ -211,7 +211,14 @@ sixteen rows in every cluster:
 ::
 
    scan_checking_inverted   cycle 1 ended at step 37, after step 21, by which its work is over
-   tracker_decoder_half63   EVALS:  read 00014 = 00001080, expected 00001040 (mask ffffffff)
+   scan_checking_toggles    cycle 1 ended at step 37, after step 21, by which its work is over
+   tracker_decoder_half63   EVALS:  read 00014 = 00001040, expected 00001000 (mask ffffffff)
+
+A run of the mutants group alone at commit d23d4a5 (960 s, 6 jobs) caught 92 but not 95: the
+netlist inverts ``checking`` in the register's hold path as well as in the order check, so the
+flag toggles in every clock between two step 0s and reads right whenever chained cycles are an
+even number of clocks apart, as ``tracker_14``'s 40 were. ``tracker_14`` now has STEPS = 38, and
+the fault ``scan_checking_toggles`` is that form.
 
 The other six are judged equivalent from the RTL. They were not proved, and a bench build with
 all six switched on at run time, each in all four clusters, passed every run of the bench.
