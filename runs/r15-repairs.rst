@@ -243,3 +243,48 @@ all six switched on at run time, each in all four clusters, passed every run of 
 - 109 makes ``sts_rvalid`` reset to 1. It is 1 only until the first edge after the reset's
   release, while ``ep_regs``, on the same synchronized reset, is in its wait state and does not
   sample it.
+
+The same run of the bench and mutants groups at commit 37a4aed (1,030 s, 6 jobs) catches 28 of
+30 and 16 of 20. The survivors left are the six above.
+
+Tile, detailed route to trim
+----------------------------
+
+The tile's detailed route of r15 ended with no violation in 4,595 s on 8 threads. The ECO's three
+rounds then took 04:36 to 08:30 UTC, most of it in the router's first pass over the whole tile
+(4,976, 3,406 and 5,161 violations after the 0th iteration of rounds 1 to 3, each routed clean).
+Flow figures at the start of each round and after the last (SS setup and hold, FF hold, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup SS
+     - hold SS
+     - hold FF
+     - repairs
+   * - routed
+     - +124.3
+     - +27.5
+     - +9.9
+     - 14 delay buffers of the balance, 51 hold buffers, 128 load slew buffers, 2,163 nets rerouted
+   * - after round 1
+     - +116.2
+     - +51.0
+     - +17.6
+     - 5 delay buffers, 27 load slew buffers, 76 nets rerouted
+   * - after round 2
+     - +97.3
+     - +50.8
+     - +17.7
+     - 104 nets rerouted
+   * - after round 3, trimmed
+     - +114.0
+     - +50.9
+     - +17.6
+     - trim changed no delay buffer
+
+The slew stage found two long nets over the limit and put a buffer halfway along each routed
+path (``net5917``, 217.4 um, and ``net4931``, 257.4 um), and was rerouting four nets at the stop.
+Not run: the slew stage's end, final extraction, GDS, the tile's sign-off and every check that
+reads a final tile, and revision B's tile.

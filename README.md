@@ -99,13 +99,17 @@ Closed at the present RTL (commit 75c3dab, with the tests of commit 5f12cfc):
   (runs/r15-repairs.rst);
 
 Open (signoff/pending lists each miss with its figure and cause):
-- the cluster's mutant survivors of the signed-off run: `tracker_14` (commit d23d4a5) now
-  reaches two of the control draw's, and the other six are judged equivalent from the RTL and
-  not proved (runs/r15-repairs.rst);
-- the tile of run r15. It has been laid out from the present RTL through detailed route (no
-  violation left by the router) and into its ECO, whose first two rounds read setup +66.0 ps at
-  SS and hold +26.1 ps at FF (flow figures on the extracted rounds). Its trim, slew, final, GDS
-  and sign-off have not run, nor revision B's tile ECO on it, so neither tile is signed off at the present RTL, and
+- the cluster's mutant survivors of the signed-off run: `tracker_14` now reaches two of the
+  control draw's (a run of the bench and mutants groups alone at commit 37a4aed catches 28 of 30
+  and 16 of 20), and the other six are judged equivalent from the RTL and not proved
+  (runs/r15-repairs.rst);
+- the tile of run r15. It has been laid out from the present RTL through detailed route (4,595
+  s, no violation left), its three ECO rounds (51 hold buffers, 155 load slew buffers, 19 delay
+  buffers of the routed balance; the last round routed clean) and the clock trim, which changed
+  nothing. Before the slew stage the flow reads setup +114.0 ps and hold +50.9 ps at SS, hold
+  +17.6 ps at FF on the trimmed tile's extraction. The slew stage was buffering two long nets
+  (net5917 and net4931, routed 217.4 and 257.4 um to their farthest loads) when this was
+  written. Its final, GDS and sign-off have not run, nor revision B's tile ECO on it, so neither tile is signed off at the present RTL, and
   the own checks that read a tile (scan shift, ring, flat timing and clock, IR, revision B's
   change count and ring exit) have not run on it. Hand-off views at the present RTL exist only
   for the partitions;
@@ -118,7 +122,7 @@ Open (signoff/pending lists each miss with its figure and cause):
   the partitions' own ECO script places a load slew buffer from the driver cell's origin (both
   partitions pass sign-off with it); synthesis writes the checkout's absolute path into each
   netlist's source attributes, so a stage after synthesis keeps its key only in the checkout that
-  synthesized it; the bench's runs took 45 s together at the tile before `tracker_13` and take 51 s at the cluster, over
+  synthesized it; the bench's runs took 45 s together at the tile before `tracker_13` and take 54 s at the cluster (commit 37a4aed), over
   the 40 s that the sign-off tool asks for, mostly the order case's load of 9,200 words; the order case's end deadlines are about
   11 steps looser than the design, so its faults are caught by the active-step checks; the
   bench's master starts a transfer at the third fabric edge after a fabric reset is released,
