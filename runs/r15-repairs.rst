@@ -277,7 +277,7 @@ Flow figures at the start of each round and after the last (SS setup and hold, F
      - +97.3
      - +50.8
      - +17.7
-     - 104 nets rerouted
+     - 3 delay buffers, 2 hold buffers, 46 load slew buffers, 104 nets rerouted
    * - after round 3, trimmed
      - +114.0
      - +50.9

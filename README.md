@@ -104,7 +104,7 @@ Open (signoff/pending lists each miss with its figure and cause):
   and 16 of 20), and the other six are judged equivalent from the RTL and not proved
   (runs/r15-repairs.rst);
 - the tile of run r15. It has been laid out from the present RTL through detailed route (4,595
-  s, no violation left), its three ECO rounds (51 hold buffers, 155 load slew buffers, 19 delay
+  s, no violation left), its three ECO rounds (53 hold buffers, 201 load slew buffers, 22 delay
   buffers of the routed balance; the last round routed clean) and the clock trim, which changed
   nothing. Before the slew stage the flow reads setup +114.0 ps and hold +50.9 ps at SS, hold
   +17.6 ps at FF on the trimmed tile's extraction. The slew stage was buffering two long nets
