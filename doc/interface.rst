@@ -523,20 +523,22 @@ cycle or at or above ``first_dst`` of ``l``, because any other set bit belongs t
 rewrite it before ``l`` starts, and a write-back that sets a change bit restarts the scan. If they
 do not, every set bit counts, so a bit left over from the last cycle counts until the step that
 rewrites it has written back, and a write-back that sets a change bit or finds its bit set
-restarts the scan. The scan reads one level still to come in each clock
-in which the level memories are not fetching the next level (one clock per level) and step 0
-is not in its first stage. With levels of several steps, ``cyc_idle`` rises at most 8 clocks
-after the scan has read the final level, unless another rule holds it low. With levels of one
-step each the scan gets no clock, and such a cycle does not end early. The hold-off count holds
+restarts the scan. The levels still to come are those after the level whose first step was last in
+clock 4, and every level until step 0 of the cycle gets there. From clock 2 of step 0 the scan
+reads the next of them in each clock except clock 1 of a level's first step, when the level
+memories fetch that level. It stops at a level that it finds with work until that level's first
+step reaches clock 4. A write-back that restarts the scan makes it begin again at the first level
+still to come in the next clock. With levels of several steps, ``cyc_idle`` rises at most 8 clocks
+after the scan has read the final level, unless another rule holds it low. With levels of one step
+each the scan gets no clock, and such a cycle does not end early. The hold-off count holds
 ``HOLDOFF`` from clock 7 of every step that some cluster did not gate and counts down by one each
 clock. ``cyc_idle`` can be 1 from the clock after it reaches zero, which is clock ``HOLDOFF`` + 8
 of the last such step. The compiler sets ``HOLDOFF`` to cover a result's landing in the farthest
 tile that reads it, plus the 6 clocks from a landing write-back to ``cyc_idle`` falling in that
-tile.
-A level whose reason to run is written back less than 6 clocks before its first step is issued
-counts as work only from 6 clocks after that write-back, and ``cyc_idle`` can be 1 in the clocks
-before. With ``HOLDOFF`` set in this way, the hold-off of the step whose result it is covers
-those clocks.
+tile. A level whose reason to run is written back less than 6 clocks before its first step is
+issued counts as work only from 6 clocks after that write-back, and ``cyc_idle`` can be 1 in the
+clocks before. With ``HOLDOFF`` set in this way, the hold-off of the step whose result it is
+covers those clocks.
 
 The chip combines the idle outputs of every tile and returns ``cyc_end_req`` to all tiles in the
 same clock. If ``cyc_end_req`` is sampled high at the edge at which ``cyc_step`` changes to ``k``,

@@ -170,24 +170,27 @@ mask meets the tracker, the destination of the step in WB or the destination of 
 Level sequencer
 ~~~~~~~~~~~~~~~
 
-The sequencer holds the current level's word and reads the next level's mask and word while the
-current level runs, one level per clock at most, so levels of one step follow each other without
-a gap. Entering the final level it reads level 0, so the next cycle follows with no gap. After
-``ctl_restart`` it reads level 0 again.
+The sequencer holds the mask and word of the level of the step in RD, and fetches each level's
+mask and word from the macros while the level's first step is in SEQ, one level per clock at
+most, so levels of one step follow each other without a gap. Step 0 of a cycle fetches level 0
+in the same way, so the next cycle follows the final level with no gap. After ``ctl_restart`` it
+fetches level 0 again.
 
-In clocks when neither macro is needed for the next level, the sequencer scans the levels still
-to come for work left, one level a clock, and while a scan runs the cluster reports work. The
-schedule leaves destinations in any order, so the cluster checks the order in every
-full-evaluation cycle, which runs every step. Where the destinations increase from step to step,
-a set change bit of half-word ``h`` counts for level ``l`` only when ``h`` is at or below the
-destination of the latest write-back in this cycle (already written) or at or above
-``first_dst`` of ``l`` (a feedback input). Other set bits date from the last cycle and will be
-rewritten before the level starts, and the scan restarts from the level after the one in EV
-whenever a change bit is set. Where they do not increase, a half-word's number cannot tell
-whether a step still to come will rewrite it before the level starts, so every set change bit
-counts, and a bit left over from the last cycle holds the cycle until its rewrite. The scan then
-also restarts at a write-back that finds its bit set, so a stale bit stops counting as soon as
-its rewrite has cleared it.
+The levels still to come are those after the level whose first step was last in EV, and every level
+until step 0 of the cycle gets there. From the clock in which step 0 is in SCH, the sequencer scans
+the next of them for work left in each clock in which the macros fetch no level, and while a scan
+runs the cluster reports work. The scan stops at a level that it finds with work, and the cluster
+reports work, until that level's first step reaches EV. The schedule leaves destinations in any
+order, so the cluster checks the order in every full-evaluation cycle, which runs every step. Where
+the destinations increase from step to step, a set change bit of half-word ``h`` counts for level
+``l`` only when ``h`` is at or below the destination of the latest write-back in this cycle
+(already written) or at or above ``first_dst`` of ``l`` (a feedback input). Other set bits date
+from the last cycle and will be rewritten before the level starts, and whenever a change bit is set
+the scan begins again at the first level still to come in the next clock. Where they do not
+increase, a half-word's number cannot tell whether a step still to come will rewrite it before the
+level starts, so every set change bit counts, and a bit left over from the last cycle holds the
+cycle until its rewrite. The scan then also restarts at a write-back that finds its bit set, so a
+stale bit stops counting as soon as its rewrite has cleared it.
 
 Exchange
 --------

@@ -19,16 +19,13 @@ runs/r15-cluster-final.png. Pictures of earlier runs (r6 to r14, revb2 to revb5)
 
 ## Targets and results
 
-Commit 75c3dab repairs three faults of the RTL that revision A and revision B had been laid out
-from: an early end that skipped a level when destinations do not increase along the schedule,
-an eval reset that could leave the AHB request high and hang the bus, and resets that reached
-a request and its data, or a memory write and its data, in different clocks
-(runs/r15-repairs.rst). Every level has been laid out again from that RTL as run r15, and
-revision B built again on it as run revb6. Revision A's figures below come from run r15 (commit
-75c3dab's RTL, the tile's flow at commit 4d74a40), the cluster's whole sign-off with the bench of
-commit 1a2caaa. The cluster's, the exchange's and revision B's exchange's whole runs end in
-SIGNOFF PASS; the tile's whole run ends in SIGNOFF OPEN on the IR tool row alone, every other
-group passing. SRAM timing rests on typical-only views, so every slack is an estimate.
+Revision A's figures below come from run r15, which laid out every level from the present RTL,
+that of commit 75c3dab (runs/r15-repairs.rst): the cluster and the exchange built from that
+commit, the cluster's whole sign-off with the bench of commit 1a2caaa, and the tile with its
+flow at commit 4d74a40. The section after the table names the runs that revision B's figures
+come from. The cluster's, the exchange's and revision B's exchange's whole runs end in SIGNOFF
+PASS; the tile's whole run ends in SIGNOFF OPEN on the IR tool row alone, every other group
+passing. SRAM timing rests on typical-only views, so every slack is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
